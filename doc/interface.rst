@@ -132,7 +132,7 @@ Offset   Name            Access  Contents
 0x00C    IRQ_STATUS      W1C     ``[0]`` DONE, ``[1]`` ERROR
 0x010    IRQ_ENABLE      RW      ``[0]`` DONE, ``[1]`` ERROR (not a job register)
 0x014    REFUSED         RO      ``[15:0]`` tiles refused in the last job
-0x018    WINDOW          RO      ``[15:0]`` spans written with the border value in the last job
+0x018    WINDOW          RO      ``[15:0]`` spans caught by the window rule in the last job
 0x020    SRC_BASE_LO     RW      ``[31:6]`` source plane address bits 31 to 6, ``[5:0]`` read zero
 0x024    SRC_BASE_HI     RW      ``[7:0]`` source plane address bits 39 to 32
 0x028    SRC_SIZE        RW      ``[9:0]`` width in blocks, ``[25:16]`` height in blocks
@@ -198,7 +198,7 @@ x = 8bx to 8bx+7 and y = 8by to 8by+7 in 64 bytes at address
 ``base + (by * stride + bx) * 64``, with pixel (x, y) at byte
 ``(y mod 8) * 8 + (x mod 8)`` of the block. Addresses wrap at 2^40. The
 homography may take any value. Tiles that the engine cannot serve are refused
-and written with the border value (Conesus-DWP Specification, section 4).
+and written with the border value (Conesus-DWP Specification, section 2.4).
 
 3.4 Status and interrupt
 ------------------------

@@ -42,7 +42,7 @@ exact integer sums::
 P is defined only for w > 0. The reciprocal of w is formed from a 256-entry
 seed table and one truncated Newton step::
 
-    e    = index of the leading one of w                 # 0 to 45
+    e    = index of the leading one of w                 # 0 to 43
     m    = w << (23 - e)  if e <= 23  else  w >> (e - 23) # 24 bits, bit 23 set
     k    = (m >> 15) - 256                                # 0 to 255
     r0   = SEED[k]                                        # 12 bits
@@ -55,11 +55,13 @@ Each numerator is scaled to 24 bits and multiplied by the reciprocal. Source
 coordinates keep 5 fractional bits (1/32 pixel)::
 
     s(a) = sat24(a >> (e - 22))  if e >= 22  else  sat24(a << (22 - e))
-    X32  = (s(u) * r) >> 27                                # 21-bit signed
-    Y32  = (s(v) * r) >> 27
+    X32  = (s(u) * r + (1 << 26)) >> 27                    # 21-bit signed
+    Y32  = (s(v) * r + (1 << 26)) >> 27
 
-Shifts of signed values are arithmetic, so ``>>`` rounds toward minus
-infinity. ``sat24`` clamps to the range -2^23 to 2^23 - 1. The source
+The product is rounded to the nearest 1/32 pixel, because the truncated
+Newton step never gives more than 1/w and an identity map would otherwise
+land 1/32 pixel short. Other shifts of signed values are arithmetic, so
+``>>`` rounds toward minus infinity. ``sat24`` clamps to the range -2^23 to 2^23 - 1. The source
 position of the pixel is (X32 / 32, Y32 / 32) in pixels.
 
 2.2 Anchors and steps

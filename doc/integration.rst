@@ -50,9 +50,10 @@ budgets.
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 two-stage synchronizers inside the block. Either can be asserted alone. The
 effect of each is given in the Conesus-DWP Interface document, section 4.3.
-Note that a second core reset while bursts of the first are still outstanding
-at the NoC is not protected by the read epoch, so the SoC must allow the
-NoC's longest read latency between two core resets.
+Note that the read epoch covers one reset. A second core reset, or a
+``presetn`` after a core reset, while bursts from before the first are still
+outstanding at the NoC can let a stale beat into a new job, so the SoC must
+allow the NoC's longest read latency between such resets.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied low. In scan
 shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and

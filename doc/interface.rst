@@ -286,7 +286,8 @@ software must allow the NoC's longest read latency between such resets.
 ---------
 
 CTRL.ABORT, or ``presetn``, aborts a running job. The core stops planning
-tiles and issuing bursts, lets a stream transfer already offered complete,
+tiles and issuing bursts (an address already offered on ``m_axi_arvalid``
+completes, since AXI does not allow it to be withdrawn), lets a stream transfer already offered complete,
 offers no further rows, waits until every outstanding beat has been accepted,
 clears the cache and returns to idle. STATUS.ABORTED is then set and
 IRQ_STATUS.DONE rises. Rows produced before the abort are correct. The number

@@ -266,12 +266,18 @@ rst_n       Clears the whole core domain, aborts any job and invalidates the
             STATUS.BUSY is cleared, and CTRL.START, REFUSED and WINDOW complete
             with ``pslverr``. A job cut short this way sets no IRQ_STATUS bit.
             Bursts still outstanding at the NoC are drained by the epoch rule
-            of section 4.2 after the core leaves reset.
+            of section 4.2 after the core leaves reset. The core holds its
+            reset state for 31 core cycles after ``rst_n`` rises, so that even
+            a one-cycle reset is seen on the APB side and flips the epoch.
 presetn     Clears every register and raises an abort into the core. The core
             stops issuing bursts, finishes any stream transfer already offered,
             accepts and drops every outstanding beat and returns to idle. While
-            the APB side is in reset ``apb_pready`` is low and ``irq`` is low.
-            No job can start until software writes CTRL.START again.
+            the APB side is in reset, and for three ``pclk`` cycles after, so
+            that the status synchronizers hold real samples, ``apb_pready`` is
+            low and ``irq`` is low. BUSY reads 0 while the core drains, and no
+            IRQ_STATUS or ABORTED bit is raised for the aborted job. A
+            CTRL.START during the drain is accepted and the job runs once the
+            drain ends. No job starts until software writes CTRL.START again.
 ==========  ====================================================================
 
 The read epoch is held in the ``pclk`` domain and flips each time the core
@@ -285,12 +291,13 @@ software must allow the NoC's longest read latency between such resets.
 4.4 Abort
 ---------
 
-CTRL.ABORT, or ``presetn``, aborts a running job. The core stops planning
+CTRL.ABORT aborts a running job, and ``presetn`` does the same without
+raising any status (section 4.3). The core stops planning
 tiles and issuing bursts (an address already offered on ``m_axi_arvalid``
 completes, since AXI does not allow it to be withdrawn), lets a stream transfer already offered complete,
 offers no further rows, waits until every outstanding beat has been accepted,
-clears the cache and returns to idle. STATUS.ABORTED is then set and
-IRQ_STATUS.DONE rises. Rows produced before the abort are correct. The number
+clears the cache and returns to idle. After CTRL.ABORT, STATUS.ABORTED is
+then set and IRQ_STATUS.DONE rises. Rows produced before the abort are correct. The number
 of rows produced by an aborted job is not defined.
 
 4.5 Where requests meet

@@ -291,8 +291,11 @@ dwp_reset_sync      Reset synchronizer with test bypass
 4.2 Clocks and resets
 ---------------------
 
-Every flop but those of the two reset synchronizers has a synchronous reset,
-because ASAP7 has no scan flop with an asynchronous reset. The reset
+Every control flop has a synchronous reset, because ASAP7 has no scan flop
+with an asynchronous reset. Only the two reset synchronizers assert
+asynchronously. Datapath registers that are always written before they are
+read (block slots, pipeline coordinates and pixel data) have no reset, which
+saves a gate on each of several thousand flops. The reset
 synchronizers assert asynchronously and release after two clock edges.
 ``test_mode`` holds both internal resets inactive. The synchronized core
 reset also gates ``m_axi_arvalid``, ``m_axi_rready`` and ``out_valid`` low

@@ -24,25 +24,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dwp_tb",
-    "files": ["tb/dwp_tb.sv"],
-    "inc": ["tb"],
-    "data": [],
-    "seconds": 40,
+    "files": [
+      "tb/dwp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=fill_latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=border",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=cache",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dwp_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dwp_func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_tile", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A 65nm Level-1 Cache for Mobile Applications"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dwp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_tile",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A 65nm Level-1 Cache for Mobile Applications"
+    ]
+  }
 }

@@ -1,0 +1,933 @@
+// ============================================================================
+// dwp_tb_runs.svh      Runs selected by +test
+// ============================================================================
+
+localparam int     ATTR     = 32'h6523;
+localparam longint BASE_A   = 64'h12_3456_0000;
+localparam longint BASE_B   = 64'h07_8000_1FC0;
+
+longint last_job_cycles;
+
+// ----------------------------------------------------------------------------
+// Shared functions
+// ----------------------------------------------------------------------------
+
+// Number of distinct blocks in the boxes of a job's unrefused tiles.
+function automatic int distinct_blocks(job_t job);
+  bit    seen [longint];
+  tile_t tile;
+  for (int ty = 0; ty < job.tiles_y; ty++)
+    for (int tx = 0; tx < job.tiles_x; tx++) begin
+      plan_tile(job, tx, ty, tile);
+      if (tile.refused || tile.empty)
+        continue;
+      for (int by = tile.by0; by <= tile.by1; by++)
+        for (int bx = tile.bx0; bx <= tile.bx1; bx++)
+          seen[longint'(by) * 1024 + bx] = 1;
+    end
+  return seen.num();
+endfunction
+
+task automatic finish_with_time(string what, bit expect_error = 0);
+  finish_job(what, expect_error);
+  last_job_cycles = last_row_cycle - job_start_cycle;
+endtask
+
+function automatic job_t rotated_job(longint base, int width, int height, int tiles_x, int tiles_y,
+                                     real angle, real scale, logic [7:0] border);
+  job_t job;
+  job = make_job(base, width, height, width, tiles_x, tiles_y, border, ATTR);
+  set_rotation(job, angle, scale, tiles_x * 8.0, tiles_y * 8.0, width * 4.0, height * 4.0);
+  return job;
+endfunction
+
+// ----------------------------------------------------------------------------
+// workload
+// ----------------------------------------------------------------------------
+
+task automatic run_workload();
+  real  angles [4];
+  real  scales [3];
+  job_t job;
+  real  figure_15;
+  angles = '{0.0, 5.0, 10.0, 15.0};
+  scales = '{0.5, 0.75, 1.0};
+  watchdog_ns    = 400000.0;
+  read_latency   = 100;
+  texture.enable = 1;
+  texture.base   = BASE_A;
+  texture.stride = 48;
+  texture.blocks = 48 * 32;
+  foreach (angles[a])
+    foreach (scales[s]) begin
+      job = rotated_job(BASE_A, 48, 32, 16, 8, angles[a], scales[s], 8'h80);
+      run_job(job);
+      finish_with_time($sformatf("workload %0.0f deg scale %0.2f", angles[a], scales[s]));
+      if (angles[a] == 15.0 && scales[s] == 1.0)
+        figure_15 = real'(last_job_cycles) / job_tiles;
+    end
+  $display("FIGURE tile_cycles %0.2f", real'(perf_cycles) / perf_tiles);
+  $display("FIGURE lanes %0d", LANES);
+  $display("FIGURE tile_cycles_15deg %0.2f", figure_15);
+endtask
+
+// ----------------------------------------------------------------------------
+// peak
+// ----------------------------------------------------------------------------
+
+task automatic run_peak();
+  job_t job;
+  real  steady;
+  real  worst;
+  int   blocks;
+  watchdog_ns  = 100000.0;
+  read_latency = 60;
+  worst        = 0.0;
+  for (int n = 0; n < 2; n++) begin
+    job = make_job(BASE_A, 32, 32, 32, 16, 4, 8'h3C, ATTR);
+    if (n == 0) begin
+      job.h[0] = q16(0.0625);
+      job.h[2] = q16(20.0);
+      job.h[4] = q16(0.0625);
+      job.h[5] = q16(20.0);
+    end
+    else begin
+      job.h[2] = q16(37.3);
+      job.h[5] = q16(13.7);
+    end
+    run_job(job);
+    finish_job($sformatf("peak %0d", n));
+    steady = real'(last_row_cycle - first_tile_end_cycle) / (job_tiles - 1);
+    note($sformatf("peak %0d: %0.2f cycles a tile after the first", n, steady));
+    if (steady > worst)
+      worst = steady;
+    blocks = distinct_blocks(job);
+    if (blocks_of_job(job_count) != blocks)
+      fail($sformatf("peak %0d: %0d blocks read for %0d distinct blocks", n, blocks_of_job(job_count), blocks));
+  end
+  $display("FIGURE peak_tile_cycles %0.2f", worst);
+  if (worst > 256.0 / LANES + 1.0)
+    fail($sformatf("peak rate %0.2f cycles a tile, above %0d", worst, 256 / LANES));
+endtask
+
+// ----------------------------------------------------------------------------
+// fill_latency
+// ----------------------------------------------------------------------------
+
+// Every pixel of a one-tile job maps to one point, so the box is one block
+// and the first row waits for nothing but that block's burst.
+task automatic run_fill_latency();
+  job_t   job;
+  tile_t  tile;
+  real    points [3][2];
+  longint latency;
+  longint worst;
+  points = '{'{11.5, 11.5}, '{43.25, 20.75}, '{60.0, 36.0}};
+  watchdog_ns  = 50000.0;
+  read_latency = 200;
+  worst        = 0;
+  for (int n = 0; n < 3; n++) begin
+    job = make_job(BASE_B, 16, 16, 16, 1, 1, 8'hA5, ATTR);
+    job.h[2] = q16(points[n][0]);
+    job.h[5] = q16(points[n][1]);
+    plan_tile(job, 0, 0, tile);
+    if (tile.bx0 != tile.bx1 || tile.by0 != tile.by1)
+      fail("fill_latency set-up: box is more than one block");
+    run_job(job);
+    finish_job($sformatf("fill latency %0d", n));
+    if (blocks_of_job(job_count) != 1)
+      fail("fill_latency: more than one block read");
+    latency = (first_valid_cycle - 1) - last_beat_cycle;
+    note($sformatf("fill latency %0d: last beat at cycle %0d, first row offered at %0d, %0d cycles",
+                   n, last_beat_cycle, first_valid_cycle - 1, latency));
+    if (latency > worst)
+      worst = latency;
+  end
+  $display("FIGURE fill_latency_cycles %0d", worst);
+endtask
+
+// ----------------------------------------------------------------------------
+// random
+// ----------------------------------------------------------------------------
+
+function automatic real random_real(real low, real high);
+  return low + (high - low) * ($urandom % 100001) / 100000.0;
+endfunction
+
+function automatic job_t random_job();
+  job_t job;
+  int   width;
+  int   height;
+  real  g;
+  real  k;
+  real  strength;
+  real  out_cx;
+  real  out_cy;
+  width  = 2 + $urandom % 40;
+  height = 2 + $urandom % 30;
+  job = make_job({$urandom, $urandom}, width, height, width + $urandom % 4,
+                 1 + $urandom % 5, 1 + $urandom % 4, $urandom % 256, $urandom & 32'h7F7F);
+  // planes that wrap at the top of the address space
+  if ($urandom % 4 == 0)
+    job.base = (64'h100_0000_0000 - 64 * longint'(job.stride * 2 + $urandom % 64)) & ADDRESS_MASK;
+  out_cx = job.tiles_x * 8.0;
+  out_cy = job.tiles_y * 8.0;
+  set_rotation(job, random_real(-180.0, 180.0), random_real(0.3, 2.8), out_cx, out_cy,
+               random_real(-0.1, 1.1) * width * 8.0, random_real(-0.1, 1.1) * height * 8.0);
+  strength = ($urandom % 3 == 0) ? 0.008 : 0.001;
+  g = random_real(-strength, strength);
+  k = random_real(-strength, strength);
+  job.h[6] = q30(g);
+  job.h[7] = q30(k);
+  job.h[8] = q30(1.0 - g * out_cx - k * out_cy);
+  return job;
+endfunction
+
+task automatic run_random();
+  job_t job;
+  watchdog_ns = 400000.0;
+  for (int n = 0; n < 25; n++) begin
+    job = random_job();
+    read_latency        = 10 + $urandom % 140;
+    read_jitter         = $urandom % 60;
+    arready_percent     = 40 + $urandom % 61;
+    rgap_percent        = $urandom % 40;
+    exokay_percent      = $urandom % 10;
+    burst_stall_percent = 5;
+    burst_stall_cycles  = 200;
+    ready_percent       = 40 + $urandom % 61;
+    ready_stall_every   = 200;
+    ready_stall_cycles  = 60;
+    run_job(job);
+    finish_job($sformatf("random %0d (%0dx%0d tiles, plane %0dx%0d blocks)",
+                         n, job.tiles_x, job.tiles_y, job.width, job.height));
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// border
+// ----------------------------------------------------------------------------
+
+task automatic run_border();
+  job_t job;
+  watchdog_ns       = 300000.0;
+  read_latency      = 50;
+  rgap_percent      = 10;
+  ready_percent     = 80;
+
+  // view larger than the plane, turned, so that edge tiles leave it on every side
+  job = rotated_job(BASE_A, 12, 8, 8, 5, 15.0, 1.0, 8'h00);
+  run_job(job);
+  finish_job("border 15 deg");
+
+  job = rotated_job(BASE_B, 20, 6, 4, 4, -100.0, 0.9, 8'hFF);
+  run_job(job);
+  finish_job("border -100 deg");
+
+  // a plane of one block
+  job = rotated_job(BASE_A + 64'h4000, 1, 1, 2, 2, 30.0, 0.5, 8'h5A);
+  run_job(job);
+  finish_job("border one block");
+
+  // left half of the view maps wholly outside, giving empty boxes
+  job = make_job(BASE_B, 10, 10, 12, 6, 2, 8'hC3, ATTR);
+  set_rotation(job, 5.0, 1.0, 48.0, 16.0, 0.0, 40.0);
+  run_job(job);
+  finish_job("border empty boxes");
+
+  // top row of a 1920x1080 view turned 15 degrees about its centre
+  ready_percent = 100;
+  rgap_percent  = 0;
+  job = make_job(BASE_A, 240, 135, 240, 64, 1, 8'h21, ATTR);
+  set_rotation(job, 15.0, 1.0, 960.0, 540.0, 960.0, 540.0);
+  run_job(job);
+  finish_job("border 1920x1080 top row");
+endtask
+
+// ----------------------------------------------------------------------------
+// errors
+// ----------------------------------------------------------------------------
+
+task automatic run_errors();
+  job_t job;
+  watchdog_ns  = 300000.0;
+  read_latency = 30;
+
+  // SLVERR, with only the error interrupt enabled
+  apb_write(REG_IRQ_ENABLE, IRQ_ERROR);
+  slverr_percent = 4;
+  job = rotated_job(BASE_A, 24, 16, 4, 3, 7.0, 0.8, 8'h44);
+  run_job(job);
+  finish_job("errors SLVERR", 1);
+
+  // DONE alone does not raise irq while only ERROR is enabled
+  slverr_percent = 0;
+  job = rotated_job(BASE_A, 24, 16, 2, 2, -7.0, 0.9, 8'h45);
+  run_job(job);
+  wait_clk(3000);
+  if (irq !== 1'b0)
+    fail("irq high for DONE while only ERROR is enabled");
+  apb_expect(REG_IRQ_STATUS, IRQ_DONE);
+  apb_expect(REG_STATUS, 0);
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE);
+  finish_job("errors masked DONE");
+
+  // DECERR, then clearing ERROR alone leaves irq up through DONE
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  decerr_percent = 4;
+  job = rotated_job(BASE_B, 30, 20, 4, 3, 40.0, 1.1, 8'h46);
+  run_job(job);
+  wait_irq(200000, "errors DECERR");
+  if (expected_rows.size() != 0 || bursts.size() != 0)
+    fail("errors DECERR: interrupt before the job ended");
+  if (error_beats == job_error_beats)
+    fail("errors DECERR: no error beat was returned");
+  wait_clk(200);
+  apb_write(REG_IRQ_STATUS, IRQ_ERROR);
+  apb_expect(REG_IRQ_STATUS, IRQ_DONE);
+  if (irq !== 1'b1)
+    fail("irq low with DONE still set");
+  apb_write(REG_IRQ_STATUS, IRQ_DONE);
+  repeat (2) @(posedge pclk);
+  if (irq !== 1'b0)
+    fail("irq high with IRQ_STATUS clear");
+  apb_expect(REG_STATUS, STATUS_AXI_ERROR);
+  job_running = 0;
+  decerr_percent = 0;
+
+  // EXOKAY is taken as OKAY, and START clears AXI_ERROR
+  exokay_percent = 20;
+  job = rotated_job(BASE_B, 30, 20, 3, 2, 80.0, 0.7, 8'h47);
+  run_job(job);
+  finish_job("errors EXOKAY");
+  exokay_percent = 0;
+
+  // downscale by 2.5: every tile is refused by the edge rule
+  job = rotated_job(BASE_A, 64, 64, 4, 3, 15.0, 2.5, 8'h48);
+  run_job(job);
+  finish_job("errors scale 2.5");
+  if (expected_refused != 12)
+    fail("errors set-up: scale 2.5 job not fully refused");
+
+  // bird's-eye view: tiles beyond the horizon and tiles too steep are refused
+  job = make_job(BASE_A, 64, 64, 64, 8, 8, 8'h49, ATTR);
+  job.h[0] = q16(1.0);
+  job.h[1] = q16(2.9);
+  job.h[2] = q16(-64.0 - 116.0);
+  job.h[3] = q16(0.0);
+  job.h[4] = q16(3.4);
+  job.h[5] = q16(-20.0);
+  job.h[6] = q30(0.0);
+  job.h[7] = q30(1.0 / 88.0);
+  job.h[8] = q30(-40.0 / 88.0);
+  run_job(job);
+  finish_job("errors bird's-eye");
+  if (expected_refused == 0)
+    fail("errors set-up: bird's-eye job refuses nothing");
+
+  // perspective across the row: the step grows towards the right until the
+  // window rule, and then the corner test, take over
+  job = make_job(BASE_B, 64, 64, 64, 4, 2, 8'h4A, ATTR);
+  job.h[0] = q16(0.508608);
+  job.h[2] = q16(15.8848);
+  job.h[4] = q16(0.559044);
+  job.h[5] = q16(29.1424);
+  job.h[6] = q30(-0.017069);
+  run_job(job);
+  if (expected_window == 0)
+    fail("errors set-up: window job hits no window rule");
+  finish_job("errors window rule");
+endtask
+
+// ----------------------------------------------------------------------------
+// core_reset
+// ----------------------------------------------------------------------------
+
+task automatic run_core_reset();
+  job_t        first;
+  job_t        second;
+  logic [31:0] value;
+  logic        old_epoch;
+  watchdog_ns = 400000.0;
+
+  // job cut short with bursts outstanding and one partly returned
+  read_latency = 150;
+  first = rotated_job(BASE_A, 40, 30, 6, 4, 10.0, 0.9, 8'h11);
+  run_job(first);
+  while (!(beats_accepted >= 24 && beats_accepted % 4 == 2))
+    @(posedge clk);
+  responder_hold = 1;
+  old_epoch = epoch_expected;
+  wait_clk(3);
+  if (bursts.size() < 2)
+    fail("core_reset set-up: fewer than two bursts outstanding");
+  note($sformatf("rst_n asserted with %0d bursts outstanding, %0d rows out", bursts.size(), rows_of_job));
+  #0.13 rst_n = 1'b0;
+  job_running = 0;
+  expected_rows.delete();
+
+  // registers while the core is in reset
+  repeat (4) @(posedge pclk);
+  apb_expect(REG_STATUS, STATUS_CORE_RESET);
+  apb_write(REG_CTRL, 32'h1, 1);
+  apb_read(REG_REFUSED, value, 1);
+  apb_read(REG_WINDOW, value, 1);
+  apb_expect(REG_ID, ID_VALUE);
+  apb_expect(REG_IRQ_STATUS, 0);
+
+  // next job programmed in reset, over another plane; old beats trickle back
+  second = rotated_job(BASE_B, 30, 20, 4, 3, -12.0, 0.8, 8'h22);
+  program_job(second);
+  responder_hold = 0;
+  rgap_percent   = 70;
+  interleave_ids = 1;
+  wait_clk(40);
+
+  // release, and START from the first pclk cycle after it until accepted
+  @(posedge pclk);
+  #0.7 rst_n = 1'b1;
+  begin_job(second);
+  apb_transfer(1, REG_CTRL, 32'h1, 4'hF, 12);
+  if (apb_error)
+    fail("CTRL.START still refused twelve transfers after rst_n");
+  job_start_cycle = apb_complete_cycle;
+  note($sformatf("START accepted at attempt %0d after rst_n", apb_attempts));
+  finish_job("core_reset job after reset");
+  if (epoch_expected === old_epoch)
+    fail("read epoch did not change across rst_n");
+  rgap_percent   = 0;
+  interleave_ids = 0;
+
+  // rst_n between jobs starts nothing
+  #0.21 rst_n = 1'b0;
+  wait_clk(30);
+  @(posedge pclk);
+  #0.4 rst_n = 1'b1;
+  apb_transfer(0, REG_STATUS, 0, 0);
+  if (apb_error || (apb_read_data & ~STATUS_CORE_RESET) != 0)
+    fail($sformatf("STATUS %h in the first cycle after rst_n", apb_read_data));
+  expect_no_activity(3000, "after rst_n between jobs");
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_IRQ_STATUS, 0);
+
+  // rst_n during the start handshake cancels the start without an interrupt
+  for (int delay = 0; delay < 40; delay += 13) begin
+    first = rotated_job(BASE_A, 40, 30, 3, 2, 20.0, 1.0, 8'h33);
+    program_job(first);
+    begin_job(first);
+    apb_write(REG_CTRL, 32'h1);
+    wait_clk(delay);
+    #0.05 rst_n = 1'b0;
+    job_running = 0;
+    wait_clk(25);
+    expected_rows.delete();
+    #0.3 rst_n = 1'b1;
+    wait_quiet(200, "start handshake reset");
+    expect_no_activity(2000, $sformatf("after rst_n %0d cycles into START", delay));
+    apb_expect(REG_STATUS, 0);
+    apb_expect(REG_IRQ_STATUS, 0);
+  end
+
+  // a clean job afterwards
+  second = rotated_job(BASE_B, 30, 20, 3, 3, 33.0, 0.7, 8'h44);
+  run_job(second);
+  finish_job("core_reset final job");
+endtask
+
+// ----------------------------------------------------------------------------
+// apb_reset
+// ----------------------------------------------------------------------------
+
+task automatic check_cleared_registers();
+  apb_expect(REG_ID, ID_VALUE);
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_IRQ_STATUS, 0);
+  apb_expect(REG_IRQ_ENABLE, 0);
+  apb_expect(REG_REFUSED, 0);
+  apb_expect(REG_WINDOW, 0);
+  for (logic [11:0] address = REG_SRC_BASE_LO; address <= REG_AXI_ATTR; address += 4)
+    apb_expect(address, 0);
+  for (int n = 0; n < 9; n++)
+    apb_expect(REG_H00 + 12'(4 * n), 0);
+endtask
+
+task automatic presetn_pulse(int pclk_cycles);
+  #0.37 presetn = 1'b0;
+  epoch_known = 0;
+  repeat (pclk_cycles) @(posedge pclk);
+  #1.0 presetn = 1'b1;
+endtask
+
+task automatic run_apb_reset();
+  job_t        job;
+  logic [31:0] value;
+  longint      abort_cycle;
+  watchdog_ns = 400000.0;
+
+  // presetn in mid-job, held until the core has drained
+  read_latency = 120;
+  job = rotated_job(BASE_A, 40, 30, 6, 4, 25.0, 0.9, 8'h55);
+  run_job(job);
+  while (rows_of_job < 40)
+    @(posedge clk);
+  if (bursts.size() < 2)
+    fail("apb_reset set-up: fewer than two bursts outstanding");
+  note($sformatf("presetn asserted with %0d bursts outstanding, %0d rows out", bursts.size(), rows_of_job));
+  #0.37 presetn = 1'b0;
+  abort_cycle = clk_cycle;
+  wait_clk(40);
+  wait_quiet(300, "presetn in mid-job");
+  expected_rows.delete();
+  job_running = 0;
+
+  // an access from the first pclk cycle after the release
+  @(posedge pclk);
+  #1.0 presetn = 1'b1;
+  apb_transfer(0, REG_ID, 0, 0);
+  if (apb_error || apb_read_data !== ID_VALUE)
+    fail($sformatf("ID read %h in the first cycle after presetn", apb_read_data));
+  check_cleared_registers();
+  expect_no_activity(3000, "after presetn in mid-job");
+  apb_expect(REG_IRQ_STATUS, 0);
+
+  // a full job after it
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  read_latency = 60;
+  job = rotated_job(BASE_B, 30, 20, 4, 3, -35.0, 0.8, 8'h66);
+  run_job(job);
+  finish_job("apb_reset job after presetn");
+
+  // presetn between jobs, and a write in the first cycle after it
+  presetn_pulse(5);
+  apb_transfer(1, REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 4'hF);
+  if (apb_error)
+    fail("IRQ_ENABLE write refused in the first cycle after presetn");
+  apb_expect(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  expect_no_activity(3000, "after presetn between jobs");
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_IRQ_STATUS, 0);
+
+  // short presetn in mid-job; the core drains after the APB side is back
+  read_latency = 200;
+  job = rotated_job(BASE_A, 40, 30, 5, 3, -15.0, 1.0, 8'h77);
+  run_job(job);
+  while (rows_of_job < 20)
+    @(posedge clk);
+  presetn_pulse(3);
+  apb_transfer(0, REG_STATUS, 0, 0);
+  if (apb_error)
+    fail("STATUS read refused in the first cycle after presetn");
+  wait_clk(40);
+  wait_quiet(300, "short presetn in mid-job");
+  expected_rows.delete();
+  job_running = 0;
+  expect_no_activity(1000, "after short presetn");
+  apb_read(REG_IRQ_STATUS, value);
+  note($sformatf("IRQ_STATUS %h after the drained abort", value));
+  apb_write(REG_IRQ_STATUS, 32'h3);
+
+  // presetn right after START: no job, or an aborted one
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  read_latency = 40;
+  job = rotated_job(BASE_B, 30, 20, 3, 2, 60.0, 0.9, 8'h88);
+  program_job(job);
+  begin_job(job);
+  apb_write(REG_CTRL, 32'h1);
+  wait_clk(7);
+  presetn_pulse(2);
+  wait_clk(40);
+  wait_quiet(300, "presetn after START");
+  expected_rows.delete();
+  job_running = 0;
+  expect_no_activity(1000, "after presetn following START");
+
+  // and a full job again
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  job = rotated_job(BASE_A, 40, 30, 3, 3, 45.0, 0.6, 8'h99);
+  run_job(job);
+  finish_job("apb_reset final job");
+endtask
+
+// ----------------------------------------------------------------------------
+// apb
+// ----------------------------------------------------------------------------
+
+task automatic check_job_registers(job_t job);
+  logic [11:0] address [16];
+  logic [31:0] value [16];
+  job_registers(job, address, value);
+  for (int n = 0; n < 16; n++)
+    apb_expect(address[n], value[n]);
+endtask
+
+task automatic expect_start_refused(job_t job, string what);
+  program_job(job);
+  apb_write(REG_CTRL, 32'h1, 1);
+  apb_expect(REG_STATUS, 0, STATUS_BUSY);
+  expect_no_activity(300, what);
+endtask
+
+task automatic run_apb();
+  job_t        job;
+  job_t        bad;
+  logic [31:0] value;
+  logic [11:0] undefined [6];
+  logic [11:0] job_registers [16];
+  watchdog_ns = 300000.0;
+  undefined = '{12'h01C, 12'h03C, 12'h064, 12'h100, 12'h800, 12'hFFC};
+
+  // identity, and address bits [1:0] are ignored
+  for (int n = 0; n < 4; n++)
+    apb_expect(REG_ID | 12'(n), ID_VALUE);
+
+  // read-back masks of the job registers
+  apb_write(REG_SRC_BASE_LO, 32'hFFFF_FFFF);
+  apb_expect(REG_SRC_BASE_LO, 32'hFFFF_FFC0);
+  apb_write(REG_SRC_BASE_HI, 32'hFFFF_FFFF);
+  apb_expect(REG_SRC_BASE_HI, 32'h0000_00FF);
+  apb_write(REG_SRC_SIZE, 32'hFFFF_FFFF);
+  apb_expect(REG_SRC_SIZE, 32'h03FF_03FF);
+  apb_write(REG_SRC_STRIDE, 32'hFFFF_FFFF);
+  apb_expect(REG_SRC_STRIDE, 32'h0000_03FF);
+  apb_write(REG_OUT_SIZE, 32'hFFFF_FFFF);
+  apb_expect(REG_OUT_SIZE, 32'h01FF_01FF);
+  apb_write(REG_BORDER, 32'hFFFF_FFFF);
+  apb_expect(REG_BORDER, 32'h0000_00FF);
+  apb_write(REG_AXI_ATTR, 32'hFFFF_FFFF);
+  apb_expect(REG_AXI_ATTR, 32'h0000_7F7F);
+  apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  apb_expect(REG_IRQ_ENABLE, 32'h0000_0003);
+  apb_write(REG_IRQ_ENABLE, 32'h0);
+  for (int n = 0; n < 9; n++) begin
+    apb_write(REG_H00 + 12'(4 * n), 32'h8000_0001 ^ (32'h1111_1111 * n));
+    apb_expect(REG_H00 + 12'(4 * n), 32'h8000_0001 ^ (32'h1111_1111 * n));
+  end
+
+  // byte strobes
+  for (int strobe = 0; strobe < 16; strobe++) begin
+    apb_write(REG_H00 + 12'h8, 32'h0);
+    apb_write_strobe(REG_H00 + 12'h8, 32'hA1B2_C3D4, 4'(strobe));
+    apb_expect(REG_H00 + 12'h8, 32'hA1B2_C3D4 & {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}});
+  end
+  apb_write(REG_SRC_SIZE, 32'h0);
+  apb_write_strobe(REG_SRC_SIZE, 32'h0123_0155, 4'b0100);
+  apb_expect(REG_SRC_SIZE, 32'h0023_0000);
+
+  // errors: undefined offsets, write-only CTRL, read-only registers
+  job = rotated_job(BASE_A, 24, 16, 3, 2, 12.0, 0.9, 8'h12);
+  program_job(job);
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE);
+  foreach (undefined[n]) begin
+    apb_read(undefined[n], value, 1);
+    apb_write(undefined[n], 32'hFFFF_FFFF, 1);
+  end
+  apb_read(REG_CTRL, value, 1);
+  apb_write(REG_ID, 32'h0, 1);
+  apb_write(REG_STATUS, 32'hF, 1);
+  apb_write(REG_REFUSED, 32'hFFFF, 1);
+  apb_write(REG_WINDOW, 32'hFFFF, 1);
+  apb_expect(REG_ID, ID_VALUE);
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_REFUSED, 0);
+  apb_expect(REG_WINDOW, 0);
+  apb_expect(REG_IRQ_ENABLE, IRQ_DONE);
+  check_job_registers(job);
+  expect_no_activity(300, "after refused transfers");
+
+  // invalid jobs start nothing
+  bad = job; bad.width = 0;            expect_start_refused(bad, "width 0");
+  bad = job; bad.width = 513;          bad.stride = 600; expect_start_refused(bad, "width 513");
+  bad = job; bad.height = 0;           expect_start_refused(bad, "height 0");
+  bad = job; bad.height = 513;         expect_start_refused(bad, "height 513");
+  bad = job; bad.stride = job.width - 1; expect_start_refused(bad, "stride below width");
+  bad = job; bad.tiles_x = 0;          expect_start_refused(bad, "out width 0");
+  bad = job; bad.tiles_x = 257;        expect_start_refused(bad, "out width 257");
+  bad = job; bad.tiles_y = 0;          expect_start_refused(bad, "out height 0");
+  bad = job; bad.tiles_y = 257;        expect_start_refused(bad, "out height 257");
+
+  // START without its byte strobe does nothing, and START with ABORT is ABORT
+  program_job(job);
+  apb_write_strobe(REG_CTRL, 32'h1, 4'b1110);
+  expect_no_activity(300, "START without strobe");
+  apb_write(REG_CTRL, 32'h3);
+  expect_no_activity(300, "START with ABORT while idle");
+  apb_write(REG_CTRL, 32'h2);
+  expect_no_activity(300, "ABORT while idle");
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_IRQ_STATUS, 0);
+
+  // limits of a valid job
+  bad = rotated_job(BASE_B, 512, 512, 1, 1, 0.0, 1.0, 8'h13);
+  bad.stride = 512;
+  run_job(bad);
+  finish_job("apb largest plane");
+  apb_write(REG_IRQ_STATUS, 32'h3);
+
+  // while BUSY: job registers frozen, START refused, others open
+  ready_force_low = 1;
+  run_job(job);
+  apb_expect(REG_STATUS, STATUS_BUSY);
+  job_registers = '{REG_SRC_BASE_LO, REG_SRC_BASE_HI, REG_SRC_SIZE, REG_SRC_STRIDE, REG_OUT_SIZE,
+                    REG_BORDER, REG_AXI_ATTR, REG_H00, REG_H00 + 12'h4, REG_H00 + 12'h8, REG_H00 + 12'hC,
+                    REG_H00 + 12'h10, REG_H00 + 12'h14, REG_H00 + 12'h18, REG_H00 + 12'h1C, REG_H00 + 12'h20};
+  foreach (job_registers[n])
+    apb_write(job_registers[n], 32'h5A5A_5A5A, 1);
+  apb_write(REG_CTRL, 32'h1, 1);
+  check_job_registers(job);
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  apb_expect(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  apb_read(REG_REFUSED, value);
+  apb_read(REG_WINDOW, value);
+  apb_expect(REG_STATUS, STATUS_BUSY);
+  ready_force_low = 0;
+  finish_job("apb job while busy");
+
+  // ABORT of a running job, with a row offered and held by the stream
+  run_job(job);
+  while (rows_of_job < 20)
+    @(posedge clk);
+  ready_force_low = 1;
+  while (out_valid !== 1'b1)
+    @(posedge clk);
+  apb_write(REG_CTRL, 32'h2);
+  wait_clk(300);
+  ready_force_low = 0;
+  finish_aborted("apb ABORT");
+
+  // START with ABORT while running is ABORT alone
+  ready_percent = 30;
+  run_job(job);
+  while (rows_of_job < 8)
+    @(posedge clk);
+  apb_write(REG_CTRL, 32'h3);
+  finish_aborted("apb START with ABORT");
+  ready_percent = 100;
+
+  // ABORT while idle leaves ABORTED, the next START clears it
+  apb_write(REG_CTRL, 32'h2);
+  apb_expect(REG_STATUS, STATUS_ABORTED);
+  expect_no_activity(300, "ABORT while idle after an abort");
+  apb_expect(REG_IRQ_STATUS, 0);
+  run_job(job);
+  apb_expect(REG_STATUS, STATUS_BUSY);
+  finish_job("apb job after abort");
+
+  // W1C and the enable mask
+  run_job(job);
+  apb_write(REG_IRQ_ENABLE, 0);
+  wait_clk(6000);
+  if (irq !== 1'b0)
+    fail("irq high with IRQ_ENABLE clear");
+  apb_expect(REG_IRQ_STATUS, IRQ_DONE);
+  apb_write(REG_IRQ_STATUS, 32'h0);
+  apb_write(REG_IRQ_STATUS, IRQ_ERROR);
+  apb_expect(REG_IRQ_STATUS, IRQ_DONE);
+  apb_write_strobe(REG_IRQ_STATUS, IRQ_DONE, 4'b1110);
+  apb_expect(REG_IRQ_STATUS, IRQ_DONE);
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE);
+  finish_job("apb W1C");
+endtask
+
+// ----------------------------------------------------------------------------
+// cache
+// ----------------------------------------------------------------------------
+
+// Tiles whose boxes hold a block that no earlier tile of the job needs.
+function automatic int tiles_with_own_reads(job_t job, int job_index);
+  tile_t tile;
+  bit    earlier [longint];
+  int    count;
+  count = 0;
+  for (int t = 0; t < job.tiles_x * job.tiles_y; t++) begin
+    bit own_read;
+    plan_tile(job, t % job.tiles_x, t / job.tiles_x, tile);
+    own_read = 0;
+    for (int by = tile.by0; by <= tile.by1; by++)
+      for (int bx = tile.bx0; bx <= tile.bx1; bx++) begin
+        if (!earlier.exists(longint'(by) * 1024 + bx) && reads_of_block(job_index, bx, by) > 0)
+          own_read = 1;
+        earlier[longint'(by) * 1024 + bx] = 1;
+      end
+    if (own_read)
+      count = t + 1;
+  end
+  return count;
+endfunction
+
+task automatic run_cache();
+  job_t  job;
+  tile_t tile;
+  int    planned;
+  bit    used [longint];
+  int    reads_a;
+  watchdog_ns = 400000.0;
+
+  // eight tiles outstanding with the stream stalled
+  read_latency    = 40;
+  ready_force_low = 1;
+  job = make_job(BASE_A, 40, 8, 40, 12, 1, 8'h0F, ATTR);
+  job.h[0] = q16(1.0);
+  job.h[2] = q16(4.0);
+  job.h[4] = q16(1.0);
+  job.h[5] = q16(4.0);
+  run_job(job);
+  wait_clk(3000);
+  planned = tiles_with_own_reads(job, job_count);
+  note($sformatf("cache: blocks of %0d tiles read with the stream stalled", planned));
+  if (planned > 8)
+    fail($sformatf("cache: %0d tiles planned with the stream stalled, at most 8 may be outstanding", planned));
+  ready_force_low = 0;
+  finish_job("cache eight outstanding");
+
+  // Consecutive tiles reuse one set. Tiles 0 to 6 of row 0 take all four ways
+  // of set {1, 0} with blocks 0, 8, 16 and 24 of block row 1, and tile 6 ends
+  // with block 32 of that row. With the stream stalled it waits for tile 0 to
+  // retire, and then evicts block 0, which tile (0, 1) looks up next.
+  ready_force_low = 1;
+  job = make_job(BASE_B, 40, 8, 40, 7, 2, 8'hE1, ATTR);
+  job.h[0] = q16(2.33);
+  job.h[2] = q16(2.0);
+  job.h[4] = q16(0.5);
+  job.h[5] = q16(3.0);
+  plan_tile(job, 6, 0, tile);
+  if (tile.bx1 != 32 || tile.by1 != 1)
+    fail($sformatf("cache set-up: tile 6 ends at block %0d,%0d", tile.bx1, tile.by1));
+  plan_tile(job, 0, 1, tile);
+  if (tile.bx0 != 0 || tile.by0 != 1)
+    fail($sformatf("cache set-up: tile (0,1) starts at block %0d,%0d", tile.bx0, tile.by0));
+  run_job(job);
+  wait_clk(3000);
+  ready_force_low = 0;
+  finish_job("cache eviction then lookup");
+  if (reads_of_block(job_count, 0, 1) != 2)
+    fail($sformatf("cache: block 0,1 read %0d times, expected twice (evicted by block 32,1)",
+                   reads_of_block(job_count, 0, 1)));
+
+  // a burst paused mid-way across the retirement of its tile and the job end
+  read_latency = 30;
+  job = make_job(BASE_A, 20, 20, 24, 2, 2, 8'h5C, ATTR);
+  job.h[0] = q16(1.0);
+  job.h[2] = q16(7.0);
+  job.h[4] = q16(1.0);
+  job.h[5] = q16(7.0);
+  plan_tile(job, 1, 1, tile);
+  for (int t = 0; t < 4; t++)
+    if (tile_uses_block(job, t % 2, t / 2, tile.bx1, tile.by1))
+      fail("cache set-up: the last block of the job is used by a tap");
+  stall_block_address = (job.base + (longint'(tile.by1) * job.stride + tile.bx1) * 64) & ADDRESS_MASK;
+  stall_block_beat    = 1;
+  stall_block_cycles  = 2500;
+  stall_block_armed   = 1;
+  run_job(job);
+  while (expected_rows.size() != 0)
+    @(posedge clk);
+  wait_clk(300);
+  if (stall_block_armed || r_pause == 0)
+    fail("cache set-up: the padded block's burst was not paused");
+  apb_expect(REG_STATUS, STATUS_BUSY);
+  apb_expect(REG_IRQ_STATUS, 0);
+  finish_job("cache paused padded block");
+
+  // next job right away, over the lines the paused block left
+  job = rotated_job(BASE_B, 20, 20, 3, 3, 8.0, 1.0, 8'h5D);
+  run_job(job);
+  finish_job("cache job after the pause");
+
+  // long latency: lookups hit lines still filling
+  read_latency = 300;
+  job = rotated_job(BASE_A, 30, 20, 6, 3, 3.0, 0.5, 8'h5E);
+  run_job(job);
+  finish_job("cache hits on filling lines");
+
+  // evictions throughout, with back-pressure and jitter
+  read_latency  = 60;
+  read_jitter   = 80;
+  ready_percent = 60;
+  rgap_percent  = 20;
+  job = make_job(BASE_B, 40, 8, 40, 7, 4, 8'hE2, ATTR);
+  job.h[0] = q16(2.33);
+  job.h[2] = q16(2.0);
+  job.h[4] = q16(0.5);
+  job.h[5] = q16(3.0);
+  run_job(job);
+  finish_job("cache evictions");
+endtask
+
+// ----------------------------------------------------------------------------
+// vectors
+// ----------------------------------------------------------------------------
+
+// Plays a job of the reference model's vector files: its registers, its
+// source blocks behind the responder, and its rows and counts as expected.
+task automatic play_vector_file(string path);
+  int           file;
+  string        line;
+  string        word;
+  int           offset;
+  logic [31:0]  value;
+  longint       index;
+  logic [511:0] block;
+  int           tile_x;
+  int           tile_y;
+  int           row;
+  logic [127:0] data;
+  row_t         expected;
+  job_t         job;
+  logic [31:0]  registers [int];
+
+  file = $fopen(path, "r");
+  if (file == 0)
+    fail($sformatf("vectors: cannot read %s", path));
+  case_blocks.delete();
+  expected_rows.delete();
+  expected_refused = -1;
+  expected_window  = -1;
+  while ($fgets(line, file) != 0) begin
+    if (line.len() < 4 || line[0] == "#")
+      continue;
+    void'($sscanf(line, "%s", word));
+    if (word == "REG" && $sscanf(line, "REG %h %h", offset, value) == 2)
+      registers[offset] = value;
+    else if (word == "BLOCK" && $sscanf(line, "BLOCK %h %h", index, block) == 2)
+      case_blocks[index] = block;
+    else if (word == "ROW" && $sscanf(line, "ROW %h %h %h %h", tile_x, tile_y, row, data) == 4) begin
+      expected.tile_x = tile_x[7:0];
+      expected.tile_y = tile_y[7:0];
+      expected.row    = row[3:0];
+      expected.data   = data;
+      expected_rows.push_back(expected);
+    end
+    else if (word == "REFUSED")
+      void'($sscanf(line, "REFUSED %h", expected_refused));
+    else if (word == "WINDOW")
+      void'($sscanf(line, "WINDOW %h", expected_window));
+    else if (word != "END")
+      fail($sformatf("vectors: unread line in %s: %s", path, line));
+  end
+  $fclose(file);
+
+  job = make_job({registers[REG_SRC_BASE_HI][7:0], registers[REG_SRC_BASE_LO]},
+                 registers[REG_SRC_SIZE][9:0], registers[REG_SRC_SIZE][25:16], registers[REG_SRC_STRIDE][9:0],
+                 registers[REG_OUT_SIZE][8:0], registers[REG_OUT_SIZE][24:16], registers[REG_BORDER][7:0], 0);
+  for (int n = 0; n < 9; n++)
+    job.h[n] = registers[REG_H00 + 4 * n];
+  job_tiles = job.tiles_x * job.tiles_y;
+  if (expected_rows.size() != 16 * job_tiles || expected_refused < 0 || expected_window < 0 || case_blocks.num() == 0)
+    fail($sformatf("vectors: %s is incomplete", path));
+
+  program_job(job);
+  mark_running(job);
+  apb_write(REG_CTRL, 32'h1);
+  job_start_cycle = apb_complete_cycle;
+  finish_job(path);
+  case_blocks.delete();
+endtask
+
+task automatic run_vectors();
+  watchdog_ns  = 100000.0;
+  read_latency = 20;
+  rgap_percent = 20;
+  play_vector_file("tests/cases/job_rotate15.txt");
+  play_vector_file("tests/cases/job_perspective.txt");
+  play_vector_file("tests/cases/job_refused.txt");
+endtask

@@ -268,6 +268,114 @@ The following are not checked.
   after the release, which the Interface leaves open.
 - Whether a block is read again while its line stays valid, except in the
   ``peak`` and ``cache`` runs, where the expected reads are known.
-- ``LANES`` = 2. The bench expects the same rows at either value, but its
-  peak bound and ``lanes`` figure assume 4.
+- ``LANES`` = 4 is no longer run, since the design's default is 2. The
+  bench's own ``LANES`` constant must follow the design's default.
 - Scan shift and test mode.
+
+7 Own checks
+============
+
+Three scripts measure the targets that the sign-off command does not. Each
+fails when a tool it needs is missing or too old, when its input can't be
+read, when a compile or simulation fails or runs past its time limit, and
+when the summary line that it reads is missing. The following table lists
+them.
+
+====================  ==============================  ==========================================
+Script                Input                           Passes when
+====================  ==============================  ==========================================
+check_reset_x.py      RTL of design.json and models   no control output is unknown after reset
+check_cells.py        database or flat netlist        SLVT at most 28% of cells and hold
+                                                      buffers under 8% of cell area
+check_scan.py         stitched database or netlist    every chain carries its pattern from
+                                                      scan_in to scan_out
+====================  ==============================  ==========================================
+
+7.1 Four-state reset simulation
+-------------------------------
+
+The reset testbench (tests/reset_x) runs the RTL with the bank, tag array and
+clock-gate models under Icarus 13. Both clocks run at their functional
+periods. ``rst_n`` and ``presetn`` are held low for five ``pclk`` cycles, with
+``scan_en`` and ``test_mode`` low, the AXI and APB inputs idle and
+``out_ready`` high, and are then released. Checking starts four ``pclk``
+cycles after the release and runs through 200 idle ``pclk`` cycles (about
+2,100 ``clk`` cycles). A job is then programmed over APB (identity
+homography, a 2x2-block source plane, one output tile) against a read
+responder of 20 cycles latency. It must raise ``irq`` within 5,000 ``clk``
+cycles, and checking continues for 20 ``pclk`` cycles after it.
+
+At every rising edge of its clock each output in the following table must be
+0 or 1. Every other output may be unknown.
+
+========================================  ======  ===========================================
+Output                                    Clock   Checked
+========================================  ======  ===========================================
+``m_axi_arvalid``, ``m_axi_rready``       clk     always
+``out_valid``, ``out_last``               clk     always
+``apb_pready``, ``apb_pslverr``, ``irq``  pclk    always
+``scan_out``                              both    always
+``m_axi_ar*`` address fields              clk     while ``m_axi_arvalid`` is high
+``out_data``, ``out_tile_x``,             clk     while ``out_valid`` is high
+``out_tile_y``, ``out_row``
+``apb_prdata``                            pclk    in an access phase with ``apb_pready`` high
+========================================  ======  ===========================================
+
+Icarus resolves an unknown ``if`` or ``case`` condition to one branch, so a
+register without a reset can still look known in RTL. The check finds a
+missing reset only where the unknown value reaches a control output, and the
+gate-level runs of the sign-off testbench remain the complete test of reset.
+The option ``--replace RTL=FILE`` compiles a changed copy of one design file
+in place of the original.
+
+7.2 Vt mix and hold buffers
+---------------------------
+
+``check_cells.py`` reads an OpenROAD database, or a flat Verilog netlist sized
+from the kit's LEF. Standard cells are the core cells other than fill, tap
+and decap cells. An SLVT cell is one whose master ends in ``_SL``. Hold
+buffers are the instances that the flow's hold repair inserts, named ``hold``
+followed by a number. The SLVT share is counted in cells and the hold-buffer
+share in standard-cell area. An input without standard cells fails.
+
+7.3 Scan shift simulation
+-------------------------
+
+``check_scan.py`` reads a flat netlist, or writes one from a database with
+OpenROAD. It follows each chain from ``scan_in[i]`` through buffers,
+inverters and SI pins to the ``test_mode`` gate and ``scan_out[i]``, and
+counts its flops and inversions. SDFHx1 has only QN, so every flop inverts.
+The trace fails when a chain stops, forks, loops or ends on another port,
+when a scan flop is on no chain, and when the SE pin of a scan flop or clock
+gate is not driven from ``scan_en``.
+
+The kit ships Verilog for RVT cells only, so the cell models are built at run
+time by Yosys from the kit's typical Liberty of all three Vt flavours. The
+Liberty gives the integrated clock gate no function, so every ICG master uses
+the project's clock-gate model, and physical-only cells become empty modules.
+The testbench (tests/scan) holds ``test_mode`` and ``scan_en`` high and shifts
+a pseudo-random pattern at 100 MHz, first on ``clk`` alone (chains 0 to 6)
+and then on ``pclk`` alone (chain 7), so a flop on the wrong clock breaks its
+chain. Once a chain of L flops is full, ``scan_out[i]`` must show the bit
+entered L shifts earlier, inverted once for each flop and inverter, for 64
+further shifts.
+
+7.4 Self-tests
+--------------
+
+``scripts/selftest_checks.sh`` runs each script on a bad input and passes only
+when the script fails with the expected message. The following table lists
+the cases.
+
+================  ==========================================  ================================
+Case              Bad input                                   Expected failure
+================  ==========================================  ================================
+reset_x           APB register file with the reset of         ``irq`` unknown while idle
+                  IRQ_STATUS and IRQ_ENABLE removed
+cells_limits      netlist with 40% SLVT and hold buffers      both limits
+                  of 17% of cell area
+cells_empty       netlist with only a tap cell                no standard cells
+cells_missing     a database that does not exist              input can't be read
+scan_cut          small netlist with one SI pin cut           chain 3 broken in the trace
+scan_clock        small netlist with one flop on ``pclk``     chain 2 wrong in simulation
+================  ==========================================  ================================

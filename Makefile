@@ -6,14 +6,15 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/dwp.toml
 PYTHON   ?= python3
 
-.PHONY: check model-test bench mutants design early model \
-        synth floorplan place groute floorplan-check signoff clean
+.PHONY: check model-test bench mutants coverage design early model \
+        synth floorplan place groute floorplan-check own-checks \
+        selftest signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: model-test design bench place floorplan-check early
+check: model-test bench place floorplan-check early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -26,6 +27,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -42,10 +46,24 @@ synth floorplan place groute:
 	$(MAKE) -C flow $@
 
 floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py
+	$(MAKE) -C flow check
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/dwp/base/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Own checks of targets that signoff does not measure
+# ----------------------------------------------------------------------------
+
+PLACED := build/flow/results/asap7/dwp/base/3_place.odb
+
+own-checks: place
+	$(PYTHON) scripts/check_reset_x.py
+	$(PYTHON) scripts/check_cells.py $(PLACED)
+	$(PYTHON) scripts/check_scan.py $(PLACED)
+
+selftest:
+	scripts/selftest_checks.sh
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI

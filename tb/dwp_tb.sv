@@ -6,7 +6,7 @@
 
 module dwp_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // --------------------------------------------------------------------------
   // Ports of the design

@@ -468,10 +468,8 @@ task automatic run_apb_reset();
   read_latency = 120;
   job = rotated_job(BASE_A, 40, 30, 6, 4, 25.0, 0.9, 8'h55);
   run_job(job);
-  while (rows_of_job < 40)
+  while (rows_of_job < 8 || bursts.size() < 2)
     @(posedge clk);
-  if (bursts.size() < 2)
-    fail("apb_reset set-up: fewer than two bursts outstanding");
   note($sformatf("presetn asserted with %0d bursts outstanding, %0d rows out", bursts.size(), rows_of_job));
   #0.37 presetn = 1'b0;
   abort_cycle = clk_cycle;

@@ -1,0 +1,471 @@
+// ============================================================================
+// dwp_coord.sv         Anchor projection and span coordinates
+// ============================================================================
+
+module dwp_coord (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         job_clear,
+  input  logic         scan_enable,
+  input  logic [287:0] cfg_h,
+  input  logic         head_valid,
+  input  logic [2:0]   head_slot,
+  input  logic [7:0]   head_tile_x,
+  input  logic [7:0]   head_tile_y,
+  input  logic         head_refused,
+  output logic         head_take,
+  output logic         span_valid,
+  input  logic         span_ready,
+  output logic [2:0]   span_slot,
+  output logic [3:0]   span_row,
+  output logic [1:0]   span_group,
+  output logic         span_tile_last,
+  output logic         span_refused,
+  output logic [83:0]  span_x32,
+  output logic [83:0]  span_y32
+);
+
+  // --------------------------------------------------------------------------
+  // Anchor walk
+  // --------------------------------------------------------------------------
+
+  // Anchors of a tile are issued row by row, groups 0 to 3 on even rows and
+  // 3 to 0 on odd rows. Each sum (u, v, w from row c of H) is stepped exactly,
+  // by 4 hc0 along a row and by hc1 between rows. Every tile of a job arrives,
+  // refused or not, in raster order, so a tile origin is the previous one plus
+  // 16 hc0, or the row origin plus 16 hc1, and tile (0, 0) starts from hc2.
+  // The sum adders are steered by flops alone, and tile_start only enables
+  // the load.
+  logic               project_advance;
+  logic               pending_valid;
+  logic [2:0]         pending_slot;
+  logic               pending_refused;
+  logic               pending_row_start;
+  logic               pending_job_start;
+  logic               anchor_valid;
+  logic [3:0]         anchor_row;
+  logic [1:0]         anchor_step;
+  logic [2:0]         anchor_slot;
+  logic               anchor_refused;
+  logic               anchor_last;
+  logic               anchor_odd;
+  logic               anchor_load;
+  logic               walk_enable;
+  logic               walk_from_origin;
+  logic               tile_start;
+  logic               row_start;
+  logic               job_start;
+
+  assign anchor_odd = anchor_row[0];
+  assign anchor_load = ~anchor_valid | project_advance;
+  assign walk_enable = tile_start | (anchor_load & anchor_valid);
+  assign walk_from_origin = ~anchor_valid | anchor_last;
+  assign tile_start = anchor_load & pending_valid & (~anchor_valid | anchor_last);
+  assign row_start = pending_row_start;
+  assign job_start = pending_job_start;
+
+  // The head is taken into a register while the current tile is walked, so
+  // the line list outputs do not reach the sum adders in the same cycle.
+  assign head_take = head_valid & ~pending_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | job_clear) begin
+      pending_valid <= 1'b0;
+      pending_slot <= 3'd0;
+      pending_refused <= 1'b0;
+      pending_row_start <= 1'b0;
+      pending_job_start <= 1'b0;
+    end else if (head_take) begin
+      pending_valid <= 1'b1;
+      pending_slot <= head_slot;
+      pending_refused <= head_refused;
+      pending_row_start <= (head_tile_x == 8'd0);
+      pending_job_start <= (head_tile_x == 8'd0) & (head_tile_y == 8'd0);
+    end else if (tile_start) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // Sum registers load through clock gates and carry no reset, because a
+  // job's first tile sets every one of them before it is read.
+  logic anchor_clk;
+  logic tile_clk;
+  logic row_clk;
+
+  dwp_clock_gate u_anchor_gate (
+    .clk         (clk),
+    .enable      (walk_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (anchor_clk)
+  );
+
+  dwp_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (tile_start),
+    .test_enable (scan_enable),
+    .gated_clk   (tile_clk)
+  );
+
+  dwp_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (tile_start & row_start),
+    .test_enable (scan_enable),
+    .gated_clk   (row_clk)
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : g_sum
+    logic signed [45:0] anchor_sum;
+    logic signed [45:0] tile_origin;
+    logic signed [45:0] row_origin;
+    logic signed [45:0] walk_sum;
+    logic signed [45:0] coefficient_x;
+    logic signed [45:0] coefficient_y;
+    logic signed [45:0] coefficient_constant;
+    logic signed [45:0] walk_base;
+    logic signed [45:0] walk_addend;
+    logic               walk_carry;
+
+    assign coefficient_x = 46'(signed'(cfg_h[96*c +: 32]));
+    assign coefficient_y = 46'(signed'(cfg_h[96*c+32 +: 32]));
+    assign coefficient_constant = 46'(signed'(cfg_h[96*c+64 +: 32]));
+
+    always_comb begin
+      walk_base = anchor_sum;
+      walk_addend = coefficient_x <<< 2;
+      walk_carry = 1'b0;
+      if (walk_from_origin) begin
+        if (job_start) begin
+          walk_base = 46'sd0;
+          walk_addend = coefficient_constant;
+        end else if (row_start) begin
+          walk_base = row_origin;
+          walk_addend = coefficient_y <<< 4;
+        end else begin
+          walk_base = tile_origin;
+          walk_addend = coefficient_x <<< 4;
+        end
+      end else if (anchor_step == 2'd3) begin
+        walk_addend = coefficient_y;
+      end else if (anchor_odd) begin
+        walk_addend = ~(coefficient_x <<< 2);
+        walk_carry = 1'b1;
+      end
+    end
+
+    assign walk_sum = walk_base + walk_addend + 46'(walk_carry);
+
+    always_ff @(posedge anchor_clk) begin
+      anchor_sum <= walk_sum;
+    end
+
+    always_ff @(posedge tile_clk) begin
+      tile_origin <= walk_sum;
+    end
+
+    always_ff @(posedge row_clk) begin
+      row_origin <= walk_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      anchor_valid <= 1'b0;
+      anchor_row <= 4'd0;
+      anchor_step <= 2'd0;
+      anchor_last <= 1'b0;
+      anchor_slot <= 3'd0;
+      anchor_refused <= 1'b0;
+    end else if (job_clear) begin
+      anchor_valid <= 1'b0;
+    end else if (tile_start) begin
+      anchor_valid <= 1'b1;
+      anchor_row <= 4'd0;
+      anchor_step <= 2'd0;
+      anchor_last <= 1'b0;
+      anchor_slot <= pending_slot;
+      anchor_refused <= pending_refused;
+    end else if (anchor_load & anchor_valid) begin
+      anchor_valid <= ~anchor_last;
+      anchor_row <= anchor_row + 4'(anchor_step == 2'd3);
+      anchor_step <= anchor_step + 2'd1;
+      anchor_last <= (anchor_row == 4'd15) & (anchor_step == 2'd2);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Projection
+  // --------------------------------------------------------------------------
+
+  // Anchors of refused tiles are projected too, in order, and their results
+  // are ignored, which keeps one anchor for every span.
+  logic               projected_valid;
+  logic signed [20:0] projected_x;
+  logic signed [20:0] projected_y;
+  logic [3:0]         projected_tag;
+
+  dwp_project #(
+    .TAG_WIDTH (4)
+  ) u_project (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .job_clear      (job_clear),
+    .scan_enable    (scan_enable),
+    .advance        (project_advance),
+    .in_valid       (anchor_valid),
+    .in_u           (g_sum[0].anchor_sum),
+    .in_v           (g_sum[1].anchor_sum),
+    .in_w           (g_sum[2].anchor_sum),
+    .in_tag         ({anchor_refused, anchor_slot}),
+    .out_valid      (projected_valid),
+    .out_x32        (projected_x),
+    .out_y32        (projected_y),
+    .out_w_positive (),
+    .out_tag        (projected_tag)
+  );
+
+  // --------------------------------------------------------------------------
+  // Anchor queue
+  // --------------------------------------------------------------------------
+
+  // The projection stalls only on a full queue, so its enable depends on
+  // registered state and not on span_ready.
+  logic [1:0]         queue_count;
+  logic signed [20:0] front_x;
+  logic signed [20:0] front_y;
+  logic [3:0]         front_tag;
+  logic signed [20:0] second_x;
+  logic signed [20:0] second_y;
+  logic               queue_push;
+  logic               queue_pop;
+  logic [1:0]         queue_slot;
+
+  assign project_advance = (queue_count != 2'd3);
+  assign queue_push = projected_valid & project_advance;
+  assign queue_slot = queue_count - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else if (job_clear) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_queue
+    logic signed [20:0] entry_x;
+    logic signed [20:0] entry_y;
+    logic [3:0]         entry_tag;
+    logic signed [20:0] shifted_x;
+    logic signed [20:0] shifted_y;
+    logic [3:0]         shifted_tag;
+
+    if (i < 2) begin : g_shift
+      assign shifted_x = g_queue[i+1].entry_x;
+      assign shifted_y = g_queue[i+1].entry_y;
+      assign shifted_tag = g_queue[i+1].entry_tag;
+    end else begin : g_end
+      assign shifted_x = entry_x;
+      assign shifted_y = entry_y;
+      assign shifted_tag = entry_tag;
+    end
+
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = queue_push & (queue_slot == 2'(i));
+
+    dwp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write | queue_pop),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_x <= entry_write ? projected_x : shifted_x;
+      entry_y <= entry_write ? projected_y : shifted_y;
+      entry_tag <= entry_write ? projected_tag : shifted_tag;
+    end
+  end
+
+  assign front_x = g_queue[0].entry_x;
+  assign front_y = g_queue[0].entry_y;
+  assign front_tag = g_queue[0].entry_tag;
+  assign second_x = g_queue[1].entry_x;
+  assign second_y = g_queue[1].entry_y;
+
+  // --------------------------------------------------------------------------
+  // Span base and step
+  // --------------------------------------------------------------------------
+
+  // Span s of a row uses anchor s as its base. Its step D is the difference
+  // of two neighbouring anchors, the next one or the previous one, which is
+  // kept once it has left the queue.
+  logic [3:0]         emit_row;
+  logic [1:0]         emit_step;
+  logic               emit_odd;
+  logic               step_forward;
+  logic               need_next;
+  logic signed [20:0] previous_x;
+  logic signed [20:0] previous_y;
+  logic signed [20:0] minuend_x;
+  logic signed [20:0] minuend_y;
+  logic signed [20:0] subtrahend_x;
+  logic signed [20:0] subtrahend_y;
+  logic               base_valid;
+  logic               base_load;
+  logic               output_load;
+
+  assign emit_odd = emit_row[0];
+  assign step_forward = ~emit_odd & (emit_step != 2'd3);
+  assign need_next = step_forward | (emit_odd & (emit_step == 2'd0));
+  assign output_load = base_valid & (~span_valid | span_ready);
+  assign base_load = ~base_valid | output_load;
+  assign queue_pop = base_load & (queue_count != 2'd0) & (~need_next | (queue_count != 2'd1));
+
+  always_comb begin
+    minuend_x = front_x;
+    minuend_y = front_y;
+    subtrahend_x = previous_x;
+    subtrahend_y = previous_y;
+    if (step_forward) begin
+      minuend_x = second_x;
+      minuend_y = second_y;
+      subtrahend_x = front_x;
+      subtrahend_y = front_y;
+    end else if (need_next) begin
+      subtrahend_x = second_x;
+      subtrahend_y = second_y;
+    end else if (emit_odd) begin
+      minuend_x = previous_x;
+      minuend_y = previous_y;
+      subtrahend_x = front_x;
+      subtrahend_y = front_y;
+    end
+  end
+
+  logic signed [20:0] base_x;
+  logic signed [20:0] base_y;
+  logic signed [21:0] step_x;
+  logic signed [21:0] step_y;
+  logic [2:0]         base_slot;
+  logic               base_refused;
+  logic [3:0]         base_row;
+  logic [1:0]         base_group;
+  logic               base_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_row <= 4'd0;
+      emit_step <= 2'd0;
+      base_valid <= 1'b0;
+    end else if (job_clear) begin
+      emit_row <= 4'd0;
+      emit_step <= 2'd0;
+      base_valid <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        emit_row <= emit_row + 4'(emit_step == 2'd3);
+        emit_step <= emit_step + 2'd1;
+      end
+      if (base_load) begin
+        base_valid <= queue_pop;
+      end
+    end
+  end
+
+  logic base_clk;
+
+  dwp_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    previous_x <= front_x;
+    previous_y <= front_y;
+    base_x <= front_x;
+    base_y <= front_y;
+    step_x <= 22'(minuend_x) - 22'(subtrahend_x);
+    step_y <= 22'(minuend_y) - 22'(subtrahend_y);
+    base_slot <= front_tag[2:0];
+    base_refused <= front_tag[3];
+    base_row <= emit_row;
+    base_group <= emit_odd ? ~emit_step : emit_step;
+    base_last <= (emit_row == 4'd15) & (emit_step == 2'd3);
+  end
+
+  // --------------------------------------------------------------------------
+  // Pixel coordinates
+  // --------------------------------------------------------------------------
+
+  // Pixel q lies at base + ((q * D) >> 2). Beyond the 21-bit range a
+  // coordinate is clamped, which keeps every tap of it outside the plane.
+  function automatic logic signed [20:0] clamp21(input logic signed [23:0] value);
+    if (value > 24'sd1048575) begin
+      return 21'sd1048575;
+    end
+    if (value < -24'sd1048576) begin
+      return -21'sd1048576;
+    end
+    return value[20:0];
+  endfunction
+
+  logic signed [23:0] pixel_x [4];
+  logic signed [23:0] pixel_y [4];
+
+  assign pixel_x[0] = 24'(base_x);
+  assign pixel_y[0] = 24'(base_y);
+  assign pixel_x[1] = 24'(base_x) + 24'(step_x >>> 2);
+  assign pixel_y[1] = 24'(base_y) + 24'(step_y >>> 2);
+  assign pixel_x[2] = 24'(base_x) + 24'(step_x >>> 1);
+  assign pixel_y[2] = 24'(base_y) + 24'(step_y >>> 1);
+  assign pixel_x[3] = 24'(((26'(base_x) <<< 2) + 26'(step_x) + (26'(step_x) <<< 1)) >>> 2);
+  assign pixel_y[3] = 24'(((26'(base_y) <<< 2) + 26'(step_y) + (26'(step_y) <<< 1)) >>> 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      span_valid <= 1'b0;
+    end else if (job_clear) begin
+      span_valid <= 1'b0;
+    end else if (~span_valid | span_ready) begin
+      span_valid <= base_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      span_slot <= 3'd0;
+      span_row <= 4'd0;
+      span_group <= 2'd0;
+      span_tile_last <= 1'b0;
+      span_refused <= 1'b0;
+    end else if (output_load) begin
+      span_slot <= base_slot;
+      span_row <= base_row;
+      span_group <= base_group;
+      span_tile_last <= base_last;
+      span_refused <= base_refused;
+    end
+  end
+
+  // Coordinates carry no reset, because they are read only with span_valid.
+  logic output_clk;
+
+  dwp_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    span_x32 <= {clamp21(pixel_x[3]), clamp21(pixel_x[2]), clamp21(pixel_x[1]), base_x};
+    span_y32 <= {clamp21(pixel_y[3]), clamp21(pixel_y[2]), clamp21(pixel_y[1]), base_y};
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+# ============================================================================
+# Makefile             Physical flow of dwp through global placement
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+WORK_HOME    ?= $(ROOT)/build/flow
+DESIGN_JSON  ?= $(ROOT)/design.json
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+
+# The platform sets its own dont-use list, so the whole list is given here.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+         DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
+         DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_ARGS)
+
+RESULTS = $(WORK_HOME)/results/asap7/dwp/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place groute check clean
+
+synth:
+	$(ORFS) synth
+
+# The floorplan hook places the macros, so the stock macro placer, which
+# rejects a bank taller than the core, is skipped.
+floorplan: $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb
+	cp $< $@
+
+# Every plain flop becomes its scan twin in the synthesized database, which
+# is left alone once it holds no plain flop.
+$(RESULTS)/2_1_floorplan.odb: synth
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
+	$(ORFS) $@
+
+# The placed design is checked in both modes with the committed SDC files.
+place: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_func DWP_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_shift DWP_MODE=shift
+
+groute: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/groute.tcl RUN_LOG_NAME_STEM=5_0_groute_trial
+
+check:
+	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk
+
+clean:
+	rm -rf $(foreach folder,logs objects reports results,$(WORK_HOME)/$(folder)/asap7/dwp/$(FLOW_VARIANT))

@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk            ORFS settings for dwp
+# ============================================================================
+
+export DESIGN_NAME     = dwp
+export DESIGN_NICKNAME = dwp
+export PLATFORM        = asap7
+
+DWP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DWP_ROOT := $(abspath $(DWP_FLOW)/..)
+export DWP_FLOW DWP_ROOT
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+DESIGN_JSON ?= $(DWP_ROOT)/design.json
+export DESIGN_JSON
+
+DWP_SOURCES := $(shell cd $(DWP_ROOT) && python3 $(DWP_FLOW)/design_files.py $(DESIGN_JSON))
+ifneq ($(firstword $(DWP_SOURCES)),ok)
+  $(error $(DESIGN_JSON) can't be used: $(DWP_SOURCES))
+endif
+export VERILOG_FILES = $(wordlist 2,$(words $(DWP_SOURCES)),$(DWP_SOURCES))
+
+export SDC_FILE      = $(DWP_ROOT)/constraints/dwp_func.sdc
+export DWP_FUNC_SDC  = $(DWP_ROOT)/constraints/dwp_func.sdc
+export DWP_SHIFT_SDC = $(DWP_ROOT)/constraints/dwp_shift.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# ----------------------------------------------------------------------------
+# Corners and Vt
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(DWP_FLOW)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export DWP_DFF_LIB            = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export DWP_SYNTH_LIBS         = $(foreach lib,$(WC_NLDM_LIB_FILES),$(if $(findstring _LVT_,$(lib)),$(lib)))
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core of 343 rows by 8583 sites (92.61 x 463.482 um): the synthesized
+# cells with scan flops and the macros (20,622 um2) at 48% utilization.
+export CORE_AREA = 2.16 2.16 465.642 94.77
+export DIE_AREA  = 0 0 467.802 96.93
+
+export POST_FLOORPLAN_TCL  = $(DWP_FLOW)/floorplan.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(DWP_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Repair after synthesis works on the worst 5% of failing endpoints, since
+# a full pass over more than 100,000 cells takes most of an hour.
+export TNS_END_PERCENT = 5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The stock reports take minutes a stage at this size, and the placement
+# check reports what is needed.
+export SKIP_REPORT_METRICS    = 1
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DWP_FLOW)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL  = $(DWP_FLOW)/post_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DWP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

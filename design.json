@@ -9,6 +9,7 @@
     "rtl/dwp_project.sv",
     "rtl/dwp_apb_regs.sv",
     "rtl/dwp_job_ctrl.sv",
+    "rtl/dwp_corner_project.sv",
     "rtl/dwp_planner.sv",
     "rtl/dwp_tag_lookup.sv",
     "rtl/dwp_line_list.sv",

@@ -270,7 +270,8 @@ dwp                 Top level, reset synchronizers, unit wiring
 dwp_apb_regs        APB slave, registers, interrupt, read epoch (``pclk``)
 dwp_job_ctrl        Start handshake, configuration copy, job state, abort
 dwp_planner         Tile order, corner projection, refusal, box, block issue
-dwp_project         Projection pipeline shared by planner and coordinate unit
+dwp_corner_project  Time-shared corner projection of the planner
+dwp_project         Projection pipeline of the coordinate unit
 dwp_tag_lookup      Tag arrays, valid, filling and count flops, lookup pipeline
 dwp_line_list       Tile descriptors, line of every planned block, retirement
 dwp_axi_read        Miss queue, burst merging, AR issue, beat routing, epoch

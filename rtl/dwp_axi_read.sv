@@ -124,9 +124,12 @@ module dwp_axi_read (
   wire  [95:0]  table_set;
   wire  [255:0] table_ways;
   wire  [47:0]  table_count;
+  logic [4:0]   head_after;
   logic [5:0]   head_set;
   logic [15:0]  head_ways;
   logic [2:0]   head_count;
+  logic [5:0]   after_set;
+  logic [1:0]   after_way;
   logic         outstanding;
 
   // read data
@@ -139,6 +142,15 @@ module dwp_axi_read (
   logic [4:0]   beat_count;
   logic [2:0]   beat_block;
   logic         beat_last;
+  logic         block_end;
+  logic         burst_end;
+  logic [4:0]   head_next;
+  logic [2:0]   step_block;
+  logic [7:0]   stay_line;
+  logic [7:0]   step_line;
+  logic [7:0]   after_line;
+  logic [7:0]   block_line;
+  logic         block_last;
 
   // ==========================================================================
   // Miss queue
@@ -361,7 +373,6 @@ module dwp_axi_read (
   // Head is the burst receiving beats, issue the next one to pass the
   // address channel and tail the next free entry.
   assign table_full = (table_tail[4] != table_head[4]) & (table_tail[3:0] == table_head[3:0]);
-  assign outstanding = (table_head != table_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
@@ -412,9 +423,14 @@ module dwp_axi_read (
     assign table_count[3 * entry +: 3] = entry_count;
   end
 
+  // The head entry and the one after it are read in parallel, so the
+  // line of the next beat is ready before the head moves.
+  assign head_after = table_head + 5'd1;
   assign head_set = table_set[6 * table_head[3:0] +: 6];
   assign head_ways = table_ways[16 * table_head[3:0] +: 16];
   assign head_count = table_count[3 * table_head[3:0] +: 3];
+  assign after_set = table_set[6 * head_after[3:0] +: 6];
+  assign after_way = table_ways[16 * head_after[3:0] +: 2];
 
   // ==========================================================================
   // Read data
@@ -443,7 +459,10 @@ module dwp_axi_read (
   // A beat of another epoch, or one with no burst outstanding, is dropped.
   assign beat_accept = r_valid & (r_epoch == cfg_epoch) & outstanding;
   assign beat_block = beat_count[4:2];
-  assign beat_last = (beat_count == {head_count, 2'b11});
+  assign block_end = beat_accept & (beat_count[1:0] == 2'b11);
+  assign beat_last = block_last & (beat_count[1:0] == 2'b11);
+  assign burst_end = beat_accept & beat_last;
+  assign head_next = burst_end ? head_after : table_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
@@ -453,7 +472,7 @@ module dwp_axi_read (
     else if (beat_accept) begin
       if (beat_last) begin
         beat_count <= 5'd0;
-        table_head <= table_head + 5'd1;
+        table_head <= head_after;
       end
       else begin
         beat_count <= beat_count + 5'd1;
@@ -461,8 +480,47 @@ module dwp_axi_read (
     end
   end
 
+  // Block line of the next cycle
+  assign step_block = beat_block + 3'd1;
+  assign stay_line = {head_set[5:3], head_set[2:0] + beat_block, head_ways[2 * beat_block +: 2]};
+  assign step_line = {head_set[5:3], head_set[2:0] + step_block, head_ways[2 * step_block +: 2]};
+  assign after_line = {after_set, after_way};
+
+  // The line, the last-block flag and the outstanding flag of the beat are
+  // formed a cycle ahead and held in flops, so the fill, the bank address
+  // and the forwarding compare start from registers. They are formed again
+  // every cycle, because a burst pushed into the head entry only becomes
+  // outstanding after the cycle that reads it here. The last-block flag is
+  // used only on a block's fourth beat, which never directly follows a
+  // change of block, so it is taken from the current block.
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_clear) begin
+      block_line <= 8'd0;
+      block_last <= 1'b0;
+      outstanding <= 1'b0;
+    end
+    else begin
+      if (burst_end) begin
+        block_line <= after_line;
+      end
+      else if (block_end) begin
+        block_line <= step_line;
+      end
+      else begin
+        block_line <= stay_line;
+      end
+      block_last <= (beat_block == head_count);
+      if (ar_valid & m_axi_arready) begin
+        outstanding <= (head_next != table_issue + 5'd1);
+      end
+      else begin
+        outstanding <= (head_next != table_issue);
+      end
+    end
+  end
+
   assign beat_valid = beat_accept;
-  assign beat_line = {head_set[5:3], head_set[2:0] + beat_block, head_ways[2 * beat_block +: 2]};
+  assign beat_line = block_line;
   assign beat_index = beat_count[1:0];
   assign beat_data = r_data;
   assign axi_error_pulse = beat_accept & r_error;

@@ -316,7 +316,11 @@ module dwp_axi_read (
       open_last_low <= address_block_address[5:0];
     end
     else if (builder_accept & extend) begin
-      open_ways[2 * (open_count + 3'd1) +: 2] <= address_line[1:0];
+      for (int block = 1; block < 8; block++) begin
+        if (open_count == 3'(block - 1)) begin
+          open_ways[2 * block +: 2] <= address_line[1:0];
+        end
+      end
       open_count <= open_count + 3'd1;
       open_closed <= address_close;
       open_last_low <= open_last_low + 6'd1;

@@ -200,7 +200,11 @@ module dwp_line_list (
         way_bits <= 128'd0;
       end
       else if (entry_write) begin
-        way_bits[2 * result_set +: 2] <= result_way;
+        for (int s = 0; s < 64; s++) begin
+          if (result_set == 6'(s)) begin
+            way_bits[2 * s +: 2] <= result_way;
+          end
+        end
       end
     end
 

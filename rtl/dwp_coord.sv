@@ -152,7 +152,7 @@ module dwp_coord (
       end
     end
 
-    assign walk_sum = walk_base + walk_addend + 46'(walk_carry);
+    assign walk_sum = 46'(prefix_sum(48'(walk_base), 48'(walk_addend), walk_carry));
 
     always_ff @(posedge anchor_clk) begin
       anchor_sum <= walk_sum;
@@ -390,8 +390,8 @@ module dwp_coord (
     previous_y <= front_y;
     base_x <= front_x;
     base_y <= front_y;
-    step_x <= 22'(minuend_x) - 22'(subtrahend_x);
-    step_y <= 22'(minuend_y) - 22'(subtrahend_y);
+    step_x <= 22'(prefix_sum(48'(minuend_x), ~48'(subtrahend_x), 1'b1));
+    step_y <= 22'(prefix_sum(48'(minuend_y), ~48'(subtrahend_y), 1'b1));
     base_slot <= front_tag[2:0];
     base_refused <= front_tag[3];
     base_row <= emit_row;
@@ -406,26 +406,38 @@ module dwp_coord (
   // Pixel q lies at base + ((q * D) >> 2). Beyond the 21-bit range a
   // coordinate is clamped, which keeps every tap of it outside the plane.
   function automatic logic signed [20:0] clamp21(input logic signed [23:0] value);
-    if (value > 24'sd1048575) begin
-      return 21'sd1048575;
+    if (value[23:20] == {4{value[23]}}) begin
+      return value[20:0];
     end
-    if (value < -24'sd1048576) begin
-      return -21'sd1048576;
-    end
-    return value[20:0];
+    return {value[23], {20{~value[23]}}};
   endfunction
 
   logic signed [23:0] pixel_x [4];
   logic signed [23:0] pixel_y [4];
+  logic [47:0]        triple_x [3];
+  logic [47:0]        triple_y [3];
+  logic [47:0]        sum_x3;
+  logic [47:0]        sum_y3;
+
+  // Pixel 3 sums 4 base, D and 2D through one carry-save row
+  assign triple_x[0] = 48'(base_x) << 2;
+  assign triple_x[1] = 48'(step_x);
+  assign triple_x[2] = 48'(step_x) << 1;
+  assign triple_y[0] = 48'(base_y) << 2;
+  assign triple_y[1] = 48'(step_y);
+  assign triple_y[2] = 48'(step_y) << 1;
+
+  assign sum_x3 = prefix_sum(triple_x[0] ^ triple_x[1] ^ triple_x[2], majority(triple_x[0], triple_x[1], triple_x[2]) << 1, 1'b0);
+  assign sum_y3 = prefix_sum(triple_y[0] ^ triple_y[1] ^ triple_y[2], majority(triple_y[0], triple_y[1], triple_y[2]) << 1, 1'b0);
 
   assign pixel_x[0] = 24'(base_x);
   assign pixel_y[0] = 24'(base_y);
-  assign pixel_x[1] = 24'(base_x) + 24'(step_x >>> 2);
-  assign pixel_y[1] = 24'(base_y) + 24'(step_y >>> 2);
-  assign pixel_x[2] = 24'(base_x) + 24'(step_x >>> 1);
-  assign pixel_y[2] = 24'(base_y) + 24'(step_y >>> 1);
-  assign pixel_x[3] = 24'(((26'(base_x) <<< 2) + 26'(step_x) + (26'(step_x) <<< 1)) >>> 2);
-  assign pixel_y[3] = 24'(((26'(base_y) <<< 2) + 26'(step_y) + (26'(step_y) <<< 1)) >>> 2);
+  assign pixel_x[1] = 24'(prefix_sum(48'(base_x), 48'(step_x >>> 2), 1'b0));
+  assign pixel_y[1] = 24'(prefix_sum(48'(base_y), 48'(step_y >>> 2), 1'b0));
+  assign pixel_x[2] = 24'(prefix_sum(48'(base_x), 48'(step_x >>> 1), 1'b0));
+  assign pixel_y[2] = 24'(prefix_sum(48'(base_y), 48'(step_y >>> 1), 1'b0));
+  assign pixel_x[3] = sum_x3[25:2];
+  assign pixel_y[3] = sum_y3[25:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -467,5 +479,31 @@ module dwp_coord (
     span_x32 <= {clamp21(pixel_x[3]), clamp21(pixel_x[2]), clamp21(pixel_x[1]), base_x};
     span_y32 <= {clamp21(pixel_y[3]), clamp21(pixel_y[2]), clamp21(pixel_y[1]), base_y};
   end
+
+  // --------------------------------------------------------------------------
+  // Adders
+  // --------------------------------------------------------------------------
+
+  function automatic logic [47:0] majority(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Kogge-Stone adder
+  function automatic logic [47:0] prefix_sum(input logic [47:0] left, input logic [47:0] right, input logic carry_in);
+    logic [47:0] propagate;
+    logic [47:0] carry;
+    logic [47:0] group_propagate;
+    propagate = left ^ right;
+    carry = left & right;
+    carry[0] = carry[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 48; span = span * 2) begin
+      for (int i = 47; i >= span; i--) begin
+        carry[i] = carry[i] | (group_propagate[i] & carry[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    return propagate ^ {carry[46:0], carry_in};
+  endfunction
 
 endmodule

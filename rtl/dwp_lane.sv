@@ -26,8 +26,9 @@ module dwp_lane (
   // The taps come straight from the register file read ports, so nothing is
   // placed ahead of this register. A span under the border rule clears every
   // tap valid, and four border taps interpolate to the border value exactly.
-  // Data registers load only with valid data, through clock gates, and carry
-  // no reset.
+  // The border value is registered here with the taps, which keeps the long
+  // run from the configuration register out of the blend. Data registers load
+  // only with valid data, through clock gates, and carry no reset.
   logic        tap_loaded;
   logic        blend_valid;
   logic        tap_clk;
@@ -35,6 +36,7 @@ module dwp_lane (
   logic        output_clk;
   logic [7:0]  tap_pixel [4];
   logic [3:0]  tap_inside;
+  logic [7:0]  tap_border;
   logic [4:0]  tap_fx;
   logic [4:0]  tap_fy;
 
@@ -73,6 +75,7 @@ module dwp_lane (
 
   always_ff @(posedge tap_clk) begin
     tap_inside <= tap_valid & {4{~span_border}};
+    tap_border <= border;
     tap_fx <= fx;
     tap_fy <= fy;
     for (int k = 0; k < 4; k++) begin
@@ -84,33 +87,27 @@ module dwp_lane (
   // Horizontal blend
   // --------------------------------------------------------------------------
 
-  // The top row is 32 T00 + fx (T10 - T00). The bottom row minus the top row
-  // is 32 (T01 - T00) + fx (T11 - T01 - T10 + T00), so the vertical blend
-  // needs a single product.
-  logic [7:0]         source [4];
-  logic signed [8:0]  across_top;
-  logic signed [8:0]  down_left;
-  logic signed [9:0]  twist;
-  logic [12:0]        row_top;
-  logic signed [13:0] row_change;
+  // Each row is a (32 - f) + b f = a + sum over bits k of f of (f[k] ? b : a)
+  // 2^k, so both rows are six unsigned terms with no subtraction, reduced by
+  // carry-save adders to one short sum each.
+  logic [7:0]  source [4];
+  logic [12:0] row_top;
+  logic [12:0] row_bottom;
 
   for (genvar k = 0; k < 4; k++) begin : g_source
-    assign source[k] = tap_inside[k] ? tap_pixel[k] : border;
+    assign source[k] = tap_inside[k] ? tap_pixel[k] : tap_border;
   end
 
-  assign across_top = $signed({1'b0, source[1]}) - $signed({1'b0, source[0]});
-  assign down_left = $signed({1'b0, source[2]}) - $signed({1'b0, source[0]});
-  assign twist = 10'($signed({1'b0, source[3]}) - $signed({1'b0, source[2]})) - 10'(across_top);
-  assign row_top = 13'({source[0], 5'd0} + 15'(across_top * $signed({1'b0, tap_fx})));
-  assign row_change = 14'((16'(down_left) <<< 5) + 16'(twist * $signed({1'b0, tap_fx})));
+  assign row_top = 13'(blend_terms(13'(source[0]), 13'(source[1]), tap_fx));
+  assign row_bottom = 13'(blend_terms(13'(source[2]), 13'(source[3]), tap_fx));
 
-  logic [12:0]        blend_top;
-  logic signed [13:0] blend_change;
-  logic [4:0]         blend_fy;
+  logic [12:0] blend_top;
+  logic [12:0] blend_bottom;
+  logic [4:0]  blend_fy;
 
   always_ff @(posedge blend_clk) begin
     blend_top <= row_top;
-    blend_change <= row_change;
+    blend_bottom <= row_bottom;
     blend_fy <= tap_fy;
   end
 
@@ -118,12 +115,41 @@ module dwp_lane (
   // Vertical blend and rounding
   // --------------------------------------------------------------------------
 
-  logic [7:0] rounded;
+  logic [17:0] vertical_sum;
 
-  assign rounded = 8'(($signed({2'b00, blend_top, 5'd0}) + 20'(blend_change * $signed({1'b0, blend_fy})) + 20'sd512) >>> 10);
+  assign vertical_sum = 18'(blend_terms(blend_top, blend_bottom, blend_fy)) + 18'd512;
 
   always_ff @(posedge output_clk) begin
-    out_pixel <= rounded;
+    out_pixel <= vertical_sum[17:10];
   end
+
+  // --------------------------------------------------------------------------
+  // Blend terms
+  // --------------------------------------------------------------------------
+
+  function automatic logic [17:0] blend_terms(input logic [12:0] near, input logic [12:0] far, input logic [4:0] weight);
+    logic [17:0] terms [6];
+    logic [17:0] sum_a;
+    logic [17:0] carry_a;
+    logic [17:0] sum_b;
+    logic [17:0] carry_b;
+    logic [17:0] sum_c;
+    logic [17:0] carry_c;
+    logic [17:0] sum_d;
+    logic [17:0] carry_d;
+    terms[0] = 18'(near);
+    for (int k = 0; k < 5; k++) begin
+      terms[k+1] = 18'(weight[k] ? far : near) << k;
+    end
+    sum_a = terms[0] ^ terms[1] ^ terms[2];
+    carry_a = ((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1;
+    sum_b = terms[3] ^ terms[4] ^ terms[5];
+    carry_b = ((terms[3] & terms[4]) | (terms[3] & terms[5]) | (terms[4] & terms[5])) << 1;
+    sum_c = sum_a ^ carry_a ^ sum_b;
+    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_d = sum_c ^ carry_c ^ carry_b;
+    carry_d = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
+    return sum_d + carry_d;
+  endfunction
 
 endmodule

@@ -148,16 +148,30 @@ module dwp_project #(
 
   // Over all mantissas t = (2^36 - m * r0) >> 12 lies within 2^15 of 2^23, so
   // only t - 2^23 is kept, as bits 27 to 12 of -(m * r0) in 16-bit two's
-  // complement. These need only the low 28 bits of m * r0, formed from the
-  // low six and the high six bits of r0.
-  logic [23:0] mantissa_full;
+  // complement. These need only the low 28 bits of m * r0 - 1, which stage 3
+  // reduces to a carry-save pair and stage 4 adds.
+  logic [23:0]       mantissa_full;
+  logic [11:0]       seed_mantissa;
+  logic [24:0][47:0] residual_terms;
+  logic [95:0]       residual_pair;
 
   assign mantissa_full = {1'b1, stage2_mantissa};
+  assign seed_mantissa = {1'b1, stage2_seed};
+
+  always_comb begin
+    residual_terms = '0;
+    for (int j = 0; j < 12; j++) begin
+      residual_terms[j] = 48'(mantissa_full & {24{seed_mantissa[j]}}) << j;
+    end
+    residual_terms[12] = 48'hfff_ffff;
+  end
+
+  assign residual_pair = carry_save(residual_terms, 13);
 
   logic [TAG_WIDTH-1:0] stage3_tag;
   logic                 stage3_positive;
-  logic [27:0]          stage3_low;
-  logic [21:0]          stage3_high;
+  logic [27:0]          stage3_sum;
+  logic [27:0]          stage3_carry;
   logic [10:0]          stage3_seed;
   logic signed [23:0]   stage3_su;
   logic signed [23:0]   stage3_sv;
@@ -165,16 +179,16 @@ module dwp_project #(
   always_ff @(posedge stage_clk[3]) begin
     stage3_tag <= stage2_tag;
     stage3_positive <= stage2_positive;
-    stage3_low <= 28'(mantissa_full * stage2_seed[5:0]);
-    stage3_high <= 22'(mantissa_full * {1'b1, stage2_seed[10:6]});
+    stage3_sum <= residual_pair[27:0];
+    stage3_carry <= residual_pair[75:48];
     stage3_seed <= stage2_seed;
     stage3_su <= stage2_su;
     stage3_sv <= stage2_sv;
   end
 
-  logic [15:0] seed_product;
+  logic [47:0] seed_product;
 
-  assign seed_product = 16'((stage3_low + {stage3_high, 6'd0} - 28'd1) >> 12);
+  assign seed_product = prefix_sum(48'(stage3_sum), 48'(stage3_carry), 1'b0);
 
   logic [TAG_WIDTH-1:0] stage4_tag;
   logic                 stage4_positive;
@@ -186,7 +200,7 @@ module dwp_project #(
   always_ff @(posedge stage_clk[4]) begin
     stage4_tag <= stage3_tag;
     stage4_positive <= stage3_positive;
-    stage4_delta <= ~seed_product;
+    stage4_delta <= ~seed_product[27:12];
     stage4_seed <= stage3_seed;
     stage4_su <= stage3_su;
     stage4_sv <= stage3_sv;
@@ -196,42 +210,45 @@ module dwp_project #(
   // Stages 5 and 6: reciprocal r = (r0 * t) >> 11
   // --------------------------------------------------------------------------
 
-  // With t = 2^23 + delta the product is r0 * 2^23 + r0 * delta, taken here
-  // with the low and the high byte of delta. Over every mantissa the result
-  // stays below 2^24, so the clamp to 2^24 - 1 never acts.
-  logic [11:0]        seed_full;
-  logic signed [12:0] seed_signed;
+  // With t = 2^23 + delta the product is r0 * 2^23 + r0 * delta. Stage 5
+  // reduces it to a carry-save pair and stage 6 adds. Over every mantissa the
+  // result stays below 2^24, so the clamp to 2^24 - 1 never acts.
+  logic [11:0]       seed_full;
+  logic [24:0][47:0] reciprocal_terms;
+  logic [95:0]       reciprocal_pair;
 
   assign seed_full = {1'b1, stage4_seed};
-  assign seed_signed = $signed({1'b0, seed_full});
+
+  always_comb begin
+    reciprocal_terms = '0;
+    for (int j = 0; j < 12; j++) begin
+      reciprocal_terms[j] = signed_term(24'(stage4_delta & {16{seed_full[j]}}), 16) << j;
+    end
+    reciprocal_terms[12] = 48'({2'b01, stage4_seed, 23'd0});
+    reciprocal_terms[13] = sign_constant(16, 12);
+  end
+
+  assign reciprocal_pair = carry_save(reciprocal_terms, 14);
 
   logic [TAG_WIDTH-1:0] stage5_tag;
   logic                 stage5_positive;
-  logic [19:0]          stage5_low;
-  logic signed [20:0]   stage5_high;
-  logic [10:0]          stage5_seed;
+  logic [34:0]          stage5_sum;
+  logic [34:0]          stage5_carry;
   logic signed [23:0]   stage5_su;
   logic signed [23:0]   stage5_sv;
 
   always_ff @(posedge stage_clk[5]) begin
     stage5_tag <= stage4_tag;
     stage5_positive <= stage4_positive;
-    stage5_low <= seed_full * stage4_delta[7:0];
-    stage5_high <= seed_signed * $signed(stage4_delta[15:8]);
-    stage5_seed <= stage4_seed;
+    stage5_sum <= reciprocal_pair[34:0];
+    stage5_carry <= reciprocal_pair[82:48];
     stage5_su <= stage4_su;
     stage5_sv <= stage4_sv;
   end
 
-  logic signed [35:0] seed_aligned;
-  logic signed [35:0] correction_low;
-  logic signed [35:0] correction_high;
-  logic [23:0]        reciprocal;
+  logic [47:0] reciprocal;
 
-  assign seed_aligned = $signed({2'b01, stage5_seed, 23'd0});
-  assign correction_low = $signed({16'd0, stage5_low});
-  assign correction_high = 36'(stage5_high) <<< 8;
-  assign reciprocal = 24'((seed_aligned + correction_low + correction_high) >>> 11);
+  assign reciprocal = prefix_sum(48'(stage5_sum), 48'(stage5_carry), 1'b0);
 
   logic [TAG_WIDTH-1:0] stage6_tag;
   logic                 stage6_positive;
@@ -242,7 +259,7 @@ module dwp_project #(
   always_ff @(posedge stage_clk[6]) begin
     stage6_tag <= stage5_tag;
     stage6_positive <= stage5_positive;
-    stage6_reciprocal <= reciprocal;
+    stage6_reciprocal <= reciprocal[34:11];
     stage6_su <= stage5_su;
     stage6_sv <= stage5_sv;
   end
@@ -251,41 +268,124 @@ module dwp_project #(
   // Stages 7 and 8: coordinates (s * r + 2^26) >> 27
   // --------------------------------------------------------------------------
 
-  // Each 24x24 product is formed from the three bytes of r and summed in the
-  // next stage, with 2^26 added to round to the nearest 1/32 pixel.
-  logic signed [8:0] reciprocal_byte [3];
+  // Stage 7 reduces each 24x24 product, with 2^26 added to round to the
+  // nearest 1/32 pixel, to a carry-save pair, and stage 8 adds the pair.
+  localparam logic [47:0] HALF_STEP = 48'd67108864;
 
-  for (genvar b = 0; b < 3; b++) begin : g_byte
-    assign reciprocal_byte[b] = $signed({1'b0, stage6_reciprocal[8*b +: 8]});
+  logic [24:0][47:0] x_terms;
+  logic [24:0][47:0] y_terms;
+  logic [95:0]       x_pair;
+  logic [95:0]       y_pair;
+
+  always_comb begin
+    x_terms = '0;
+    y_terms = '0;
+    for (int j = 0; j < 24; j++) begin
+      x_terms[j] = signed_term(stage6_su & {24{stage6_reciprocal[j]}}, 24) << j;
+      y_terms[j] = signed_term(stage6_sv & {24{stage6_reciprocal[j]}}, 24) << j;
+    end
+    x_terms[24] = sign_constant(24, 24) + HALF_STEP;
+    y_terms[24] = sign_constant(24, 24) + HALF_STEP;
   end
+
+  assign x_pair = carry_save(x_terms, 25);
+  assign y_pair = carry_save(y_terms, 25);
 
   logic [TAG_WIDTH-1:0] stage7_tag;
   logic                 stage7_positive;
-  logic signed [31:0]   stage7_x [3];
-  logic signed [31:0]   stage7_y [3];
+  logic [47:0]          stage7_x_sum;
+  logic [47:0]          stage7_x_carry;
+  logic [47:0]          stage7_y_sum;
+  logic [47:0]          stage7_y_carry;
 
   always_ff @(posedge stage_clk[7]) begin
     stage7_tag <= stage6_tag;
     stage7_positive <= stage6_positive;
-    for (int b = 0; b < 3; b++) begin
-      stage7_x[b] <= stage6_su * reciprocal_byte[b];
-      stage7_y[b] <= stage6_sv * reciprocal_byte[b];
-    end
+    stage7_x_sum <= x_pair[47:0];
+    stage7_x_carry <= x_pair[95:48];
+    stage7_y_sum <= y_pair[47:0];
+    stage7_y_carry <= y_pair[95:48];
   end
 
-  localparam logic signed [47:0] HALF_STEP = 48'sd67108864;
+  logic [47:0] x_coordinate;
+  logic [47:0] y_coordinate;
 
-  logic signed [20:0] x_coordinate;
-  logic signed [20:0] y_coordinate;
-
-  assign x_coordinate = 21'((48'(stage7_x[0]) + (48'(stage7_x[1]) <<< 8) + (48'(stage7_x[2]) <<< 16) + HALF_STEP) >>> 27);
-  assign y_coordinate = 21'((48'(stage7_y[0]) + (48'(stage7_y[1]) <<< 8) + (48'(stage7_y[2]) <<< 16) + HALF_STEP) >>> 27);
+  assign x_coordinate = prefix_sum(stage7_x_sum, stage7_x_carry, 1'b0);
+  assign y_coordinate = prefix_sum(stage7_y_sum, stage7_y_carry, 1'b0);
 
   always_ff @(posedge stage_clk[8]) begin
     out_tag <= stage7_tag;
     out_w_positive <= stage7_positive;
-    out_x32 <= x_coordinate;
-    out_y32 <= y_coordinate;
+    out_x32 <= x_coordinate[47:27];
+    out_y32 <= y_coordinate[47:27];
   end
+
+  // --------------------------------------------------------------------------
+  // Product terms and adders
+  // --------------------------------------------------------------------------
+
+  // A signed term enters the carry-save sum with its sign bit inverted, and
+  // one constant per product takes back the 2^(width - 1) that each such
+  // term gains. Every sum is taken modulo 2^48.
+  function automatic logic [47:0] signed_term(input logic [23:0] value, input int width);
+    logic [47:0] term;
+    term = 48'(value) & ((48'd1 << width) - 48'd1);
+    term[width-1] = ~value[width-1];
+    return term;
+  endfunction
+
+  function automatic logic [47:0] sign_constant(input int width, input int count);
+    logic [47:0] constant;
+    constant = '0;
+    for (int j = 0; j < count; j++) begin
+      constant = constant - (48'd1 << (width - 1 + j));
+    end
+    return constant;
+  endfunction
+
+  // Wallace reduction to a carry and a sum
+  function automatic logic [95:0] carry_save(input logic [24:0][47:0] terms, input int count);
+    logic [24:0][47:0] rows;
+    logic [24:0][47:0] reduced;
+    int size;
+    int kept;
+    rows = terms;
+    size = count;
+    while (size > 2) begin
+      kept = 0;
+      reduced = '0;
+      for (int i = 0; i < 25; i++) begin
+        if (i % 3 == 0 && i + 2 < size) begin
+          reduced[kept] = rows[i] ^ rows[i+1] ^ rows[i+2];
+          reduced[kept+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+          kept = kept + 2;
+        end else if (i >= size - size % 3 && i < size) begin
+          reduced[kept] = rows[i];
+          kept = kept + 1;
+        end
+      end
+      rows = reduced;
+      size = kept;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  // Kogge-Stone adder
+  function automatic logic [47:0] prefix_sum(input logic [47:0] left, input logic [47:0] right, input logic carry_in);
+    logic [47:0] propagate;
+    logic [47:0] carry;
+    logic [47:0] group_propagate;
+    propagate = left ^ right;
+    carry = left & right;
+    carry[0] = carry[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 48; span = span * 2) begin
+      for (int i = 47; i >= span; i--) begin
+        carry[i] = carry[i] | (group_propagate[i] & carry[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    return propagate ^ {carry[46:0], carry_in};
+  endfunction
 
 endmodule

@@ -31,3 +31,30 @@ that the stage was not reached or the figure does not apply.
      - -
      - -
      - ``model_sustained.rst``
+   * - First synthesis, 4 and 2 lanes
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 108,873 and 81,875 cells
+     - ``synth_first.rst``
+   * - rtl1, four lanes
+     - global route
+     - -773.5
+     - -
+     - -2.0
+     - 0
+     - -
+     - 123,240 cells
+     - Physical Design, section 9
+   * - rtl2, two lanes
+     - global route
+     - -550.8
+     - -1,287.7 ns
+     - -10.9
+     - 0
+     - -
+     - 112,133 cells
+     - ``place_rtl2.rst``

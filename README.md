@@ -11,15 +11,54 @@ an APB slave on an asynchronous 100 MHz clock.
 
 ![Placed dwp](doc/figures/dwp_placed.png)
 
-PLACEHOLDER_FIGURE_NOTE
+The picture is the placed design of run rtl2 (cells and M1 to M3; the data
+banks form the 2x2 group at the north edge, the tag arrays stand west of
+them). It is made by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-PLACEHOLDER_TABLE
+The following table gives each target against its measured figure and the run
+that gave it. Bench figures come from `signoff run --only bench` on commit
+7e8261c; placement figures from run rtl2, the two-lane RTL of commit 96b47a8
+(`runs/place_rtl2.rst`). Nothing is signed off.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sustained workload | at most 320 lane-cycles a tile | 259.4 (129.69 cycles at 2 lanes) | bench `workload` | met |
+| Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
+| Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
+| Core clock at SS | 943 ps, slack >= 0 | WNS -550.8 ps (placed, ideal clocks) | rtl2 | open |
+| Hold at FF | slack >= 0 | -10.9 ps (placed, ideal clocks) | rtl2 | open |
+| SLVT share | at most 28% of cells | 2.9% | rtl2 | met so far |
+| Hold buffers | under 8% of cell area | no clock tree yet | | open |
+| Starting utilization | 48% | 48.04% | rtl2 | met |
+| Outline | 5:1 | 463.5 x 92.6 um core | rtl2 | met |
+| Cell count | about 50,000 (estimate) | 106,977 synthesized, 112,133 placed | rtl2 | over the estimate |
+| Global route | no overflow | 0 | rtl2 | met |
+| Bank pin access | every pin reachable | none on the turned banks (DRT-0073) | rtl2 | open |
+| Static IR drop | at most 3% per rail | not yet run | | open |
+| Testbench | every run passes | 12 of 12 | bench | met |
+| Coverage | 90% lines and branches | 100% lines, 99.8% branches | coverage, commit 28129d7 | met |
+
 
 ## Status
 
-PLACEHOLDER_STATUS
+Closed: the specification and interface, the review table, the two Murphi
+models, the bit-exact reference model and its sustained-rate estimate, the
+whole RTL at two lanes, the self-checking testbench with twelve runs, the
+constraints of both modes, the flow through placement with its floorplan,
+pin, grid and scan-stitch scripts, and the project's own checks of reset
+behaviour, Vt mix, hold buffers and scan chains.
+
+Open: placed timing is 550.8 ps short in run rtl2. The worst path classes
+were fixed in the RTL after that run, but the design has not been placed
+again with them, and the line list query into the span sequencer still has
+to be pipelined. The turned data banks have no pin access for the router, so
+the banks must be placed with their pins on a vertical edge, which changes
+the floorplan. The cell count is about twice the estimate. No clock tree,
+routing, GDS or full sign-off run has been made, and every check that needs
+them stands in `signoff/pending`. The RTL is not frozen.
+
 
 ## Layout of the repository
 

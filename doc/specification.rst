@@ -20,7 +20,8 @@ The block is one flat level ``dwp`` in ASAP7, about 50,000 standard cells with
 eight SRAM macros. The core clock ``clk`` runs at 943 ps at SS, 0.63 V and
 100 C. The APB clock ``pclk`` runs at 10 ns, asynchronous to the core. The
 number of bilinear lanes, ``LANES``, is 4 or 2. The output is the same for
-either value.
+either value. The block is built with two lanes, the count whose first
+synthesis came nearer the planned size.
 
 The ports and registers are given in the Conesus-DWP Interface document.
 

@@ -221,8 +221,27 @@ Figure                     Definition
 5 Results
 =========
 
-The following table gives the runs made with Verilator 5.046 (single
-thread) on the present RTL at ``+period_ns=0.943``. Times are wall-clock
+The design is built with two lanes. The following table gives the figures
+of ``signoff run signoff/dwp.toml --only lock,design,bench`` on the two-lane
+RTL of commit 7e8261c, in which all twelve runs passed.
+
+======================  ====================  ===========
+Figure                  Value                 Limit
+======================  ====================  ===========
+tile_cycles             129.69                160
+lanes                   2
+lane-cycles a tile      259.4                 320
+tile_cycles_15deg       129.94
+peak_tile_cycles        128.00                128
+fill_latency_cycles     12                    12
+======================  ====================  ===========
+
+The fill latency is at its limit at two lanes, because a row takes eight
+issue cycles and the first span of a row is the one that waits. Any stage
+added between the fill and the output row would break it.
+
+The following table gives the runs made earlier, at four lanes, with
+Verilator 5.046 (single thread) at ``+period_ns=0.943``. Times are wall-clock
 times of the built bench on a shared machine. Building the bench takes about
 100 s on two threads.
 

@@ -14,7 +14,7 @@ PYTHON   ?= python3
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: model-test bench place floorplan-check early
+check: model-test bench mutants place floorplan-check early
 
 model-test:
 	$(PYTHON) -m pytest -q model

@@ -398,3 +398,28 @@ cells_missing     a database that does not exist              input can't be rea
 scan_cut          small netlist with one SI pin cut           chain 3 broken in the trace
 scan_clock        small netlist with one flop on ``pclk``     chain 2 wrong in simulation
 ================  ==========================================  ================================
+
+8 Mutants
+=========
+
+``signoff run signoff/dwp.toml --only mutants`` on commit 7e8261c met both
+bars (26 of 30 drawn over all modules and 14 of 20 in control logic) in
+1,273 s on four cores. The following survivors were left, and each still
+needs a better test. None has one yet.
+
+=========  =====================================================================
+Survivor   Mutant
+=========  =====================================================================
+12         ``dwp_lane``: reset of ``tap_loaded`` held off by the issue strobe
+29, 103    ``dwp_tag_lookup``: reset or clear of the reference counts stuck
+31         ``dwp_tag_lookup``: an address bit of the count array's write
+99, 101    ``dwp_tag_lookup``: a count that gains and loses in one cycle
+91         ``dwp_job_ctrl``: WINDOW's saturation at 0xFFFF
+102        ``dwp_axi_read``: reset of the beat counter
+=========  =====================================================================
+
+Survivors 99 and 101 show that no run makes a retirement and a hit meet on
+one line in one cycle, which is case T6 of the Protocol models document.
+Survivors 29, 102 and 103 show that no run resets the core while those
+counters are non-zero and then checks a later job that would read them.
+Survivor 91 needs 65,535 window spans, which no short run reaches.

@@ -38,7 +38,8 @@ that gave it. Bench figures come from `signoff run --only bench` on commit
 | Bank pin access | every pin reachable | none on the turned banks (DRT-0073) | rtl2 | open |
 | Static IR drop | at most 3% per rail | not yet run | | open |
 | Testbench | every run passes | 12 of 12 | bench | met |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | coverage, commit 28129d7 | met |
+| Coverage | 90% lines and branches | 99.9% lines, 99.5% branches | coverage, commit 7e8261c | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 90% and 75% caught, 8 survivors | mutants, commit 7e8261c | met, survivors listed |
 
 
 ## Status

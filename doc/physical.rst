@@ -33,26 +33,26 @@ an SRAM arc is an estimate.
 The core is sized for 48% starting utilization: the synthesized cells, with
 every plain flop counted as its scan twin (SDFHx1, 0.3645 um2), and the
 macros, over the core area. The following table gives the terms for the
-plan's estimate and for the synthesis of run ``rtl1`` (section 9).
+plan's estimate and for the synthesis of run ``rtl2`` (section 9).
 
 ==================================  ==============  ==============
-Term                                Plan (um2)      rtl1 (um2)
+Term                                Plan (um2)      rtl2 (um2)
 ==================================  ==============  ==============
 Data banks, 4 x 16.72 x 84.0        5,617.9         5,617.9
 Tag arrays, 4 x 14.63 x 6.0         351.1           351.1
-Cells with scan flops               8,700           15,864
-Total                               14,669          21,833
-Core at 48%                         30,560          45,486
+Cells with scan flops               8,700           14,653
+Total                               14,669          20,622
+Core at 48%                         30,560          42,963
 ==================================  ==============  ==============
 
 The plan's estimate counts 57,000 cells, 11,300 of them flops, with logic at
-0.10 um2 a cell. Synthesis of ``rtl1`` gave 116,334 cells, 14,899 of them
-plain flops. A 5:1 core of 45,486 um2 is 95.4 by 476.9 um. Rounded to whole
-rows (0.27 um) and sites (0.054 um), the core is 353 rows by 8,836 sites,
-95.31 by 477.144 um (45,477 um2, 48.0%). The die adds 2.16 um (8 rows) on
-every side and is 481.464 by 99.63 um. ``CORE_AREA`` and ``DIE_AREA`` in
-``flow/config.mk`` hold these figures, and the outline is frozen with the
-RTL.
+0.10 um2 a cell. Synthesis of ``rtl2`` gave 106,977 cells, 14,722 of them
+flops. A 5:1 core of 42,963 um2 is 92.7 by 463.5 um. Rounded to whole rows
+(0.27 um) and sites (0.054 um), the core is 343 rows by 8,583 sites, 92.61
+by 463.482 um (42,923 um2, 48.0%). The die adds 2.16 um (8 rows) on every
+side and is 467.802 by 96.93 um. ``CORE_AREA`` and ``DIE_AREA`` in
+``flow/config.mk`` hold these figures. They follow each synthesis of a
+changed RTL until the outline is frozen with the RTL.
 
 3 Floorplan
 ===========
@@ -283,10 +283,10 @@ The placement check fails on an SDC object that matches nothing, any
 ``check_setup`` warning (an unconstrained endpoint, a port without a delay),
 a path between the clocks without a bound, a macro that is not fixed, lies
 outside the core, is off the manufacturing grid or overlaps another, and a
-supply pin or grid that is not connected. In the shift mode, OpenSTA passes
-no edge through a clock gate whose test enable is held high, so the scan
-inputs after gated flops read as unconstrained there. Those are counted
-and excused.
+supply pin or grid that is not connected. In the shift mode OpenSTA passes
+no edge through a clock gate whose test enable is held high, so the check
+holds the gates' test enable pins low, which lets their clocks pass as they
+do in shift.
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings to
 the starting utilization (48% within a point), the 5:1 aspect, the keep-outs
@@ -319,3 +319,132 @@ sets its own list. Synthesis (``flow/synth.tcl``) keeps register names: nets
 are split and every flop is named after the net it drives, with ``_reg``
 appended, before flops are mapped. Flops map to the LVT sequential cells and
 logic to the LVT cells, so SLVT enters only through timing repair.
+
+9 Runs
+======
+
+9.1 Runs made
+-------------
+
+Each run is named after the RTL it used. ``stub1`` used a throwaway top
+level with the fixed ports, the eight macros and about 2,000 flops, written
+to bring the flow up before the RTL existed. ``rtl1`` and ``rtl2`` used
+copies of ``rtl/`` taken at two points while it was still being written.
+No clock tree, detailed route or sign-off run has been made. The following
+table gives the runs.
+
+======  ==================  =========  ===========  ==========  ======  ========
+Run     Reached             Cells      Core um      WNS ps      Hold    Overflow
+======  ==================  =========  ===========  ==========  ======  ========
+stub1   global route        36,269     314.6x62.9   stub only   -6.4    0
+rtl1    global route        123,240    477.1x95.3   -773.5      -2.0    0
+rtl2    global route        112,133    463.5x92.6   -550.8      -10.9   0
+======  ==================  =========  ===========  ==========  ======  ========
+
+WNS is the worst setup slack at SS after detailed placement, with placement
+parasitics, and hold is the worst hold slack at FF, both in the functional
+mode with ideal clocks. Cells are the placed standard cells, taps aside.
+``rtl1`` was placed while the flow's own SDC had lost the crossings' end
+points (section 9.5), so its placement was steered by false violations.
+
+9.2 Placement of rtl2
+---------------------
+
+The following table gives the figures of ``rtl2`` after detailed placement.
+
+=======================================  ===================================
+Figure                                   rtl2
+=======================================  ===================================
+Synthesized cells                        106,977 (14,722 flops, 141 clock gates)
+Starting utilization                     48.04%
+Floorplan repair, WNS before and after   -529 to -143 ps (no wires)
+Worst setup slack, SS                    -550.8 ps
+Total negative slack, SS                 -1,287.7 ns, 4,033 endpoints
+Worst hold slack, FF                     -10.9 ps (bank write data)
+SLVT share                               2.9% (3,208 of 112,133 cells)
+Scan chains 0 to 6, 7                    2,033 or 2,034 flops each, 485
+Global route overflow                    0, 826,090 um of wire
+Worst setup slack after global route     -541.4 ps
+=======================================  ===================================
+
+The failing setup endpoints fall into the following classes, by the units
+at the two ends of each endpoint's worst path. The worst path of each class
+is named.
+
+==============================  =========  ========  ==========================================================
+Class                           Endpoints  Worst ps  Worst path
+==============================  =========  ========  ==========================================================
+u_axi_read to u_patch_rf        2,052      -550.8    ``u_axi_read.table_head[0]_reg`` to ``u_patch_rf.g_slot[0].data[18]_reg``
+top to u_span_seq               80         -489.7    ``query_set[0]_reg`` to ``u_span_seq.context_ready[0]_reg``
+u_axi_read to u_span_seq        445        -479.0    ``u_axi_read.table_head[0]_reg`` to ``u_span_seq.g_target[1].same[6]_reg``
+u_axi_read to top               1          -380.2    ``u_axi_read.table_head[0]_reg`` to ``_195165_``
+u_span_seq to u_job_ctrl        1          -216.8    ``u_span_seq.stage3_clip_x0[0]_reg`` to ``u_job_ctrl.window_pulse_reg``
+u_coord to u_coord              288        -209.2    ``u_coord.u_project.stage6_sv[5]_reg`` to ``u_coord.u_project.stage7_y[0][30]_reg``
+lanes                           34         -205.1    ``g_lane[0].u_lane.tap_inside[2]_reg`` to ``g_lane[0].u_lane.blend_change[13]_reg``
+u_planner to u_planner          334        -195.0    ``u_planner.walk_corner_two_reg`` to ``u_planner.g_sum[0].tile_origin[39]_reg``
+u_axi_read to u_banks           36         -190.3    ``u_axi_read.table_head[0]_reg`` to bank address pins
+u_coord to top                  124        -176.2    ``u_coord.step_y[5]_reg`` to ``span_y32[73]_reg``
+u_line_list to u_line_list      519        -55.5     ``u_line_list.walk_x[0]_reg`` to ``u_line_list.g_slot[3].valid_bits[16]_reg``
+==============================  =========  ========  ==========================================================
+
+These paths are in the RTL's pipelining. The same classes fail on the
+synthesized netlist with gate delays alone, so placement and repair cannot
+close them.
+
+9.3 Global route
+----------------
+
+The global route trial of ``rtl2`` routed the placed design with ideal
+clocks and no overflow. The following table gives the use of each layer.
+
+=====  =======
+Layer  Use
+=====  =======
+M2     35.6%
+M3     26.3%
+M4     21.5%
+M5     5.1%
+M6     12.5%
+M7     1.9%
+=====  =======
+
+9.4 Bank pin access
+-------------------
+
+The router's pin access analysis (``pin_access``) finds no access point on
+the turned banks' pins, in ``rtl1`` and ``rtl2`` alike (DRT-0073 on
+``rd_out[0]`` of the first bank of each row, where it stops). A single
+bank placed alone gave the same answer for R90 and MXR90 on every pin
+tried, and an access point on every pin for R0. The bank's M4 obstruction
+covers the whole macro, so a via to a 0.024 um square pin cannot be
+enclosed without touching it, and M4 cannot leave the pin across its
+tracks. The global route does not see this, so its result above does not
+show that the banks can be connected. A bank can only be reached with its
+pins on a vertical edge (R0, MY, MX or R180), which the plan's 78 um core
+cannot hold and the ``rtl2`` core (92.6 um) can.
+
+9.5 Faults found while bringing the flow up
+-------------------------------------------
+
+The following table gives the faults that the runs showed and what was
+changed.
+
+=================================================  ==========================================================
+Fault                                              Change
+=================================================  ==========================================================
+The stock macro placer rejects a bank taller       macros placed by script, stock step skipped
+than the core (MPL-0006)
+Endcaps at cut rows inside channel blockages       rows cut at each blockage before the taps
+fail the placement check (DPL-0033)
+Buffers added in placement have no supply          ``global_connect`` after detailed placement
+connection until the final report
+Scan data pins stay timed while ``scan_en`` is     ``scan_in`` held low by case analysis in the
+low, so ``scan_in`` needs a constraint             functional mode
+The scan swap deleted the crossing registers,      swap made in a session without the SDC,
+leaving each crossing bound on every path from     before the floorplan reads it
+its clock in the flow's SDC
+Tag arrays between two M7 straps had no supply     M7 strap pitch 21.6 to 10.8 um
+(PSM-0069)
+``m_axi_*`` loads of 5 fF in shift are below the   the 5 fF load set in the functional mode only
+10 fF limit
+=================================================  ==========================================================

@@ -5,7 +5,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set placed [expr {[info exists ::env(DWP_PLACED)] ? $::env(DWP_PLACED) : "3_place.odb"}]
+read_db $::env(RESULTS_DIR)/$placed
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode [expr {[info exists ::env(DWP_MODE)] ? $::env(DWP_MODE) : "func"}]
@@ -30,12 +31,10 @@ estimate_parasitics -placement
 
 # With scan_en held high, OpenSTA passes no edge through a clock gate, so
 # every flop behind a gate would launch nothing in shift mode. Here the
-# case analysis moves from the port to the flops' scan enables, and the
-# gates' test enables are held low, so that their clocks pass as they do in
-# shift.
+# gates' test enables are held low instead, so that their clocks pass as
+# they do in shift.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  suppress_message STA 1521
   set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 }
 

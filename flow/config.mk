@@ -54,20 +54,17 @@ export DWP_SYNTH_LIBS         = $(foreach lib,$(WC_NLDM_LIB_FILES),$(if $(findst
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 343 rows by 8583 sites (92.61 x 463.482 um): the synthesized
-# cells with scan flops and the macros (20,622 um2) at 48% utilization.
-export CORE_AREA = 2.16 2.16 465.642 94.77
-export DIE_AREA  = 0 0 467.802 96.93
+# Core of 329 rows by 8224 sites (88.83 x 444.096 um): the synthesized
+# cells with scan flops and the macros (18,936 um2) at 48% utilization.
+export CORE_AREA = 2.16 2.16 446.256 90.99
+export DIE_AREA  = 0 0 448.416 93.15
 
-export POST_FLOORPLAN_TCL  = $(DWP_FLOW)/floorplan.tcl
-
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
-export PDN_TCL             = $(DWP_FLOW)/pdn.tcl
-
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(DWP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(DWP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
 
 # Repair after synthesis works on the worst 5% of failing endpoints, since
 # a full pass over more than 100,000 cells takes most of an hour.

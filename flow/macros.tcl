@@ -3,7 +3,6 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
 set core  [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
@@ -49,11 +48,11 @@ proc on_track {layer_name axis coordinate direction} {
 # ----------------------------------------------------------------------------
 # Data banks
 # ----------------------------------------------------------------------------
-# A bank is taller than the core, so each is turned R90, which puts its M4
-# pins on the south edge, facing the patch register file. The four form a
-# 2x2 group flush with the middle of the north edge. The upper row's pins are
-# reached on M5 over the lower row, so the upper row is shifted by half a
-# pin pitch to keep its M5 tracks clear of the lower row's pins.
+# A bank is taller than the planned core, so each is turned R90, which puts
+# its M4 pins on the south edge, facing the patch register file. The four
+# form a 2x2 group flush with the middle of the north edge. The upper row's
+# pins are reached on M5 over the lower row, so the upper row is shifted by
+# half a pin pitch to keep its M5 tracks clear of the lower row's pins.
 set banks [macros_of fakeram_256x128]
 if {[llength $banks] != 4} {
   utl::error FLW 950 "Expected 4 fakeram_256x128 banks, found [llength $banks]."

@@ -58,3 +58,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 112,133 cells
      - ``place_rtl2.rst``
+   * - rtl3, after the RTL fixes
+     - placement
+     - -393.3
+     - -
+     - -6.0
+     - -
+     - -
+     - 89,197 cells
+     - ``place_rtl3.rst``

@@ -67,3 +67,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 89,197 cells
      - ``place_rtl3.rst``
+   * - rtl4, derived outline, CI clone
+     - placement
+     - -307.9
+     - -
+     - -4.3
+     - -
+     - -
+     - 89,485 cells
+     - ``place_rtl4.rst``

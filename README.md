@@ -19,9 +19,9 @@ them). It is made by `scripts/layout_picture.py`.
 
 The following table gives each target against its measured figure and the run
 that gave it. Bench figures come from `signoff run --only bench` on commit
-7e8261c, whose RTL is the present one. Placement figures come from run rtl3,
-a clean clone of commit 61b4d05 with the same RTL on the earlier outline
-(`runs/place_rtl3.rst`), and from run rtl2 where so marked
+7e8261c, whose RTL is the present one. Placement figures come from run rtl4,
+the CI run of a clean clone of commit d999b85 with the same RTL
+(`runs/place_rtl4.rst`), and from run rtl2 where so marked
 (`runs/place_rtl2.rst`). Nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
@@ -29,13 +29,13 @@ a clean clone of commit 61b4d05 with the same RTL on the earlier outline
 | Sustained workload | at most 320 lane-cycles a tile | 259.4 (129.69 cycles at 2 lanes) | bench `workload` | met |
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
-| Core clock at SS | 943 ps, slack >= 0 | WNS -393.3 ps (placed, ideal clocks; -550.8 in rtl2) | rtl3 | open |
-| Hold at FF | slack >= 0 | -6.0 ps (placed, ideal clocks) | rtl3 | open |
-| SLVT share | at most 28% of cells | 1.1% | rtl3 | met so far |
+| Core clock at SS | 943 ps, slack >= 0 | WNS -307.9 ps (placed, ideal clocks; -550.8 in rtl2) | rtl4 | open |
+| Hold at FF | slack >= 0 | -4.3 ps (placed, ideal clocks) | rtl4 | open |
+| SLVT share | at most 28% of cells | 1.1% | rtl4 | met so far |
 | Hold buffers | under 8% of cell area | no clock tree yet | | open |
-| Starting utilization | 48% | 48.04% | rtl2 | met |
-| Outline | 5:1 | 444.1 x 88.8 um core, derived from the synthesis of commit d999b85 | d999b85 | met |
-| Cell count | about 50,000 (estimate) | 89,197 placed | rtl3 | over the estimate |
+| Starting utilization | 48% | 47.4% | rtl4 | met, within a point |
+| Outline | 5:1 | 444.1 x 88.8 um core | rtl4 | met |
+| Cell count | about 50,000 (estimate) | 89,485 placed | rtl4 | over the estimate |
 | Global route | no overflow | 0 | rtl2 | met |
 | Bank pin access | every pin reachable | none on the turned banks (DRT-0073) | rtl2 | open |
 | Static IR drop | at most 3% per rail | not yet run | | open |
@@ -53,7 +53,7 @@ constraints of both modes, the flow through placement with its floorplan,
 pin, grid and scan-stitch scripts, and the project's own checks of reset
 behaviour, Vt mix, hold buffers and scan chains.
 
-Open: placed timing is 393.3 ps short in run rtl3 (550.8 in rtl2, before
+Open: placed timing is 307.9 ps short in run rtl4 (550.8 in rtl2, before
 the first RTL fixes). The line list query into the span sequencer and the
 epoch compare of the fill-done strobe are the worst classes left. The turned data banks have no pin access for the router, so
 the banks must be placed with their pins on a vertical edge, which changes

@@ -33,7 +33,7 @@ def projection_points(rng):
     def add(h, x, y):
         points.append((tuple(int(c) for c in h), int(x), int(y)))
 
-    # Rotations and scales from the bench helper
+    # Rotations and scales through homography()
     for angle in (0.0, 7.5, 15.0, -15.0, 90.0, 180.0):
         for scale in (0.5, 1.0, 2.0):
             h = model.homography(angle, scale, (2048.0, 2048.0), (1024.0, 768.0))

@@ -11,7 +11,9 @@ corner projection, carry-save and Kogge-Stone arithmetic) were placed to see
 what they gained. The run was a clean clone of commit 61b4d05 taken through
 ``make check`` up to the placement checks, on the outline of run rtl2. Its
 starting utilization was 43.6%, because the smaller planner lowered the cell
-area, and the outline was then derived again (commit d999b85). The
+area. Commit d999b85 then carried an outline derived from the synthesis
+of commit cb02cb2 (18,936 um2 of cells and macros), which is 47.4% for this
+RTL. The
 functional placement check passed::
 
     worst slack max -393.3

@@ -7,8 +7,9 @@ Run rtl4: placement on the derived outline
 ===========================================
 
 Run rtl3 started at 43.6% utilization, because the smaller planner had
-lowered the cell area, so the outline was derived again from the synthesis
-(88.83 x 444.10 um core, commit d999b85). Run rtl4 is a clean clone of that
+lowered the cell area, so the outline was derived again, from the synthesis
+of commit cb02cb2 (88.83 x 444.10 um core, carried by commit d999b85, 47.4%
+for the present RTL). Run rtl4 is a clean clone of that
 commit taken through ``.ci/run`` with an empty home folder, which ran the
 model tests, the bench and mutant checks, the flow through placement with
 its checks in both modes, the floorplan check and the early sign-off run.

@@ -58,6 +58,15 @@ that the stage was not reached or the figure does not apply.
      - -
      - 112,133 cells
      - ``place_rtl2.rst``
+   * - rtl2b, planner cut (commit cb02cb2)
+     - global route
+     - -558.0
+     - -1,012 ns
+     - -11.2
+     - 0
+     - -
+     - 96,757 cells
+     - Physical Design, section 9
    * - rtl3, after the RTL fixes
      - placement
      - -393.3

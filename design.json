@@ -13,6 +13,7 @@
     "rtl/dwp_planner.sv",
     "rtl/dwp_tag_lookup.sv",
     "rtl/dwp_line_list.sv",
+    "rtl/dwp_axi_port.sv",
     "rtl/dwp_axi_read.sv",
     "rtl/dwp_fill.sv",
     "rtl/dwp_data_banks.sv",

@@ -8,8 +8,11 @@
 set_input_delay -clock clk  0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 
-# rst_n and presetn assert asynchronously at their reset synchronizers, so
-# their paths are bounded by one core period.
+# rst_n and presetn assert asynchronously at their reset synchronizers, and
+# presetn also reaches the power-on synchronizer on clk through an OR with
+# rst_n, so their paths are bounded by one core period. The retiming flops
+# behind each synchronizer and the reset trees they drive are timed as
+# ordinary paths.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The reset synchronizers release on their own clock, so removal is not timed.
 set_false_path -hold -from [get_ports {rst_n presetn}]

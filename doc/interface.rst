@@ -33,7 +33,7 @@ rst_n         in     1      Core reset, active low, asserted asynchronously
 pclk          in     1      APB clock, 10 ns, asynchronous to ``clk``
 presetn       in     1      APB reset, active low, asserted asynchronously
 scan_en       in     1      Scan shift enable and clock-gate test enable
-test_mode     in     1      Test mode, bypasses both reset synchronizers
+test_mode     in     1      Test mode, holds every internal reset inactive
 scan_in       in     8      Scan chain inputs (chains 0 to 6 on ``clk``, 7 on ``pclk``)
 scan_out      out    8      Scan chain outputs, low when ``test_mode`` is low
 ============  =====  =====  ==================================================
@@ -240,13 +240,19 @@ blocks of one block row, and never crosses a 4 KB boundary. ``m_axi_arlen``
 is therefore 3, 7 up to 31. The engine never reads a block twice while the
 line that holds it stays in the cache, and it reads no block outside the
 source plane. Bursts of one read epoch use one ID, so their data returns in
-order. ``m_axi_arvalid`` follows the AXI rules and is never withdrawn.
+order. One address is offered at a time. Once ``m_axi_arvalid`` is high it
+stays high with the same payload until ``m_axi_arready`` is high at a rising
+edge, and this holds across either reset (section 4.3).
 
-``m_axi_rready`` is high whenever the core is out of reset and the fill path
-has room, which is every cycle in normal operation. Every beat whose epoch bit
-(``m_axi_rid[0]``) differs from the running job's epoch, and every beat that
-arrives when no burst is outstanding, is accepted and dropped. ``m_axi_rid[3:1]``
-is not checked.
+``m_axi_rready`` is high whenever the core is out of reset, which is every
+cycle in normal operation. Beats are routed by their count within the burst.
+``m_axi_rlast`` only marks the end of a burst for the count of outstanding
+bursts, and ``m_axi_rid[3:1]`` is not checked. A beat is accepted and
+dropped in each of the following cases:
+
+- its epoch bit (``m_axi_rid[0]``) differs from the running job's epoch,
+- it arrives when no burst of the running job is outstanding,
+- it arrives in the stale window after a core reset (section 4.3).
 
 A beat with ``rresp`` of SLVERR (2) or DECERR (3) is used as returned, the
 same as an OKAY beat, and sets STATUS.AXI_ERROR. EXOKAY (1) is taken as OKAY.
@@ -261,14 +267,13 @@ Each reset can be asserted alone. The following table gives what each does.
 Reset       Effect
 ==========  ====================================================================
 rst_n       Clears the whole core domain, aborts any job and invalidates the
-            cache. While the core is in reset ``m_axi_arvalid``,
-            ``m_axi_rready`` and ``out_valid`` are low, STATUS.CORE_RESET is set,
-            STATUS.BUSY is cleared, and CTRL.START, REFUSED and WINDOW complete
-            with ``pslverr``. A job cut short this way sets no IRQ_STATUS bit.
-            Bursts still outstanding at the NoC are drained by the epoch rule
-            of section 4.2 after the core leaves reset. The core holds its
-            reset state for 31 core cycles after ``rst_n`` rises, so that even
-            a one-cycle reset is seen on the APB side and flips the epoch.
+            cache. While the core is in reset ``m_axi_rready`` and
+            ``out_valid`` are low, ``m_axi_arvalid`` does not rise,
+            STATUS.CORE_RESET is set, STATUS.BUSY is cleared, and CTRL.START,
+            REFUSED and WINDOW complete with ``pslverr``. A job cut short this
+            way sets no IRQ_STATUS bit. An address already offered stays
+            offered until taken. Bursts still outstanding at the NoC are
+            drained in the stale window after the core leaves reset.
 presetn     Clears every register and raises an abort into the core. The core
             stops issuing bursts, finishes any stream transfer already offered,
             accepts and drops every outstanding beat and returns to idle. While
@@ -278,15 +283,61 @@ presetn     Clears every register and raises an abort into the core. The core
             IRQ_STATUS or ABORTED bit is raised for the aborted job. A
             CTRL.START during the drain is accepted and the job runs once the
             drain ends. No job starts until software writes CTRL.START again.
+Both        The power-on reset. It also clears the AR port stage and its count
+            of outstanding bursts, which either reset alone leaves running.
 ==========  ====================================================================
+
+Each reset port passes a two-stage synchronizer and then two more flops on
+its own clock, so the internal reset both asserts and releases on a clock
+edge. The following table gives the edges of each reset. E1 is the first
+rising edge of ``clk`` after ``rst_n`` falls, and R1 the first rising edge at
+which ``rst_n`` is sampled high. P1 and Q1 are the same edges of ``pclk`` for
+``presetn``. An edge that falls within the setup time of the synchronizer
+can move every later event by one cycle.
+
+=====================================  =======  ==============================
+Event                                  Edge     Note
+=====================================  =======  ==============================
+Last rise of ``m_axi_arvalid``         E1
+Last transfer on AXI or the stream     E2       Core works normally until then
+``m_axi_rready``, ``out_valid`` low    E2
+Core registers take reset values       E3       Core reset state set
+Core leaves reset                      R4       First normal edge is R5
+``m_axi_rready`` high                  R5       First beat accepted at R6
+Core reset state clear                 R36      32 cycles after R4
+``apb_pready``, ``irq`` low            P2
+APB registers take reset values        P3
+APB side leaves reset                  Q4
+``apb_pready`` high                    Q7       First transfer completes at Q8
+=====================================  =======  ==============================
+
+The core reset state is read as STATUS.CORE_RESET through a two-stage
+synchronizer on ``pclk``, so STATUS.CORE_RESET rises at the second or third
+``pclk`` edge after E3, and BUSY falls one edge later. A job register write
+before then is still judged against the old BUSY. The core holds its reset
+state for 32 cycles after it leaves reset, so that even a one-cycle ``rst_n`` pulse is seen on the APB side,
+which flips the read epoch when it sees the core leave reset.
+
+The AR port stage keeps a count of the bursts it has offered whose last beat
+(``m_axi_rlast``) has not yet been accepted. At most 16 bursts are
+outstanding at a time, so the count runs from 0 to 16. A core reset opens a
+stale window, which closes once the core is out of reset and the count is
+zero. In the window no address is offered, and every beat accepted is
+dropped. This holds for any number of core resets in a row. A job may be
+started in the window, and its first burst is then offered when the window
+closes.
+
+The power-on reset is ``rst_n`` and ``presetn`` low together. It must be
+asserted for at least 4 ``clk`` cycles with ``clk`` running, and only
+together with the reset of the NoC, because it forgets every burst still
+outstanding there. At any other time the two resets must not be low
+together, and one must not fall within a ``clk`` period of the other rising,
+or the overlap is taken as a power-on reset.
 
 The read epoch is held in the ``pclk`` domain and flips each time the core
 leaves reset, before any job can start. Neither reset alone can start a job.
 A core reset during the start handshake cancels the start, and BUSY then
-falls with no interrupt. The epoch protects against one core reset. Beats
-still outstanding from before an earlier core reset, or from before a
-``presetn`` that followed a core reset, are not recognized as stale, so
-software must allow the NoC's longest read latency between such resets.
+falls with no interrupt.
 
 4.4 Abort
 ---------
@@ -315,6 +366,11 @@ IRQ_STATUS write 1 and a new event on one bit    The bit stays set
 Job register write in the cycle START is taken   Not possible, the write is one APB transfer
 presetn during the start handshake               No job starts, or the started job is aborted
 rst_n during the start handshake                 No job starts
+rst_n with ``m_axi_arvalid`` high                The address stays offered until taken, its beats are dropped
+rst_n with bursts outstanding                    Their beats are dropped, no address until they complete
+rst_n again before those bursts complete         As above, the window stays open
+CTRL.START in the stale window                   The job starts, its first address waits for the window to close
+rst_n and presetn low together                   Power-on reset, see section 4.3
 Two lookups of blocks in one cache set           Served in planning order
 A fill and a block read in one cycle             The fill is written, the read waits a cycle
 Stream stalled by ``out_ready``                  All pipelines hold, no row is lost or repeated

@@ -276,6 +276,7 @@ dwp_project         Projection pipeline of the coordinate unit
 dwp_tag_lookup      Tag arrays, valid, filling and count flops, lookup pipeline
 dwp_line_list       Tile descriptors, line of every planned block, retirement
 dwp_axi_read        Miss queue, burst merging, AR issue, beat routing, epoch
+dwp_axi_port        AR port stage, outstanding burst count, stale window
 dwp_fill            Beat gather, bank write, fill forwarding
 dwp_data_banks      Four data banks, read and write arbitration
 dwp_coord           Anchors, linear steps, span order
@@ -287,21 +288,66 @@ dwp_sram_bank       Wrapper of one ``fakeram_256x128`` data bank
 dwp_sram_tag        Wrapper of one ``fakeram7_64x28`` tag array
 dwp_clock_gate      Wrapper of the kit's integrated clock gate
 dwp_sync            Two-stage synchronizer
-dwp_reset_sync      Reset synchronizer with test bypass
+dwp_reset_sync      Reset synchronizer, retiming flops and test bypass
 ==================  ==========================================================
 
 4.2 Clocks and resets
 ---------------------
 
 Every control flop has a synchronous reset, because ASAP7 has no scan flop
-with an asynchronous reset. Only the two reset synchronizers assert
-asynchronously. Datapath registers that are always written before they are
-read (block slots, pipeline coordinates and pixel data) have no reset, which
-saves a gate on each of several thousand flops. The reset
-synchronizers assert asynchronously and release after two clock edges.
-``test_mode`` holds both internal resets inactive. The synchronized core
-reset also gates ``m_axi_arvalid``, ``m_axi_rready`` and ``out_valid`` low
-directly, so that no transfer is accepted in the cycle the reset is asserted.
+with an asynchronous reset. Datapath registers that are always written before
+they are read (block slots, pipeline coordinates and pixel data) have no
+reset, which saves a gate on each of several thousand flops.
+
+The following table lists the three internal resets. Each comes from a
+two-stage synchronizer, the only flops that assert asynchronously, followed
+by two plain scan flops on the same clock.
+
+===============  ======  =====================  ===============================
+Reset            Clock   Asynchronous input     Clears
+===============  ======  =====================  ===============================
+``core_rst_n``   clk     ``rst_n``              Every core flop except the AR port stage
+``apb_rst_n``    pclk    ``presetn``            Every APB flop
+``power_rst_n``  clk     ``rst_n | presetn``    AR port stage and its burst count
+===============  ======  =====================  ===============================
+
+The synchronizer alone would drop its output between clock edges, and the
+flops behind it would then see the assertion in different cycles. The two
+plain flops put the assertion on a clock edge as well, so every flop of a
+domain enters reset in the same cycle and the reset tree is timed as an
+ordinary path. A domain enters reset at the second rising edge after its
+reset port falls and works normally until then, and it leaves reset at the
+fourth edge at which the port is sampled high (Conesus-DWP Interface, section
+4.3). ``test_mode`` holds all three internal resets inactive. The registered
+core reset gates ``m_axi_rready`` and ``out_valid`` low, so these ports only
+change on clock edges.
+
+The AR port stage holds ``m_axi_arvalid`` and the address payload. It is
+cleared only by the power-on reset, because AXI does not allow ARVALID to
+fall before ARREADY and the NoC keeps every burst across a core reset. It
+takes no new address at the edge the core reset asserts on, using the first
+retiming flop, so ``m_axi_arvalid`` never rises with the core in reset. It
+counts the bursts it has offered until their beat with ``m_axi_rlast`` is
+accepted. The burst table of the read master has 16 entries, and a burst is
+offered only after it has taken an entry, which it holds until its last beat,
+so the count needs 5 bits for 0 to 16. A core reset opens a stale window that
+closes when the core is out of reset and the count is zero. In the window no
+burst is offered and every beat is dropped, so beats from before any number
+of core resets never reach a later job, whatever their epoch bit. The read
+epoch in ``m_axi_arid[0]`` is issued and compared as well.
+
+The power-on reset requires ``rst_n`` and ``presetn`` low together for at
+least 4 ``clk`` cycles with ``clk`` running. It is applied only together
+with the NoC's own reset. Outside it the two resets are never low together,
+and one never falls within a ``clk`` period of the other rising, because a
+glitch of the combined input would be taken as a power-on reset.
+
+Whether a read beat is used is decided when it is captured in the read
+master's input register: the epoch compare, the stale window and the
+outstanding flag are folded into one registered accept. The fill strobe and
+the patch register file's write enables then start from that flop, with no
+compare after it. The epoch only changes at a job start, when the read master
+has no burst outstanding. No cycle is added on the read data path.
 
 The configuration crosses to the core as a four-phase request and
 acknowledge. The APB side raises the request on CTRL.START, the core copies

@@ -63,20 +63,35 @@ module dwp #(
     // ------------------------------------------------------------------------
 
     logic core_rst_n;
+    logic core_next_rst_n;
     logic apb_rst_n;
+    logic power_rst_n;
 
     dwp_reset_sync u_core_reset_sync (
         .clk         (clk),
         .async_rst_n (rst_n),
         .test_mode   (test_mode),
-        .sync_rst_n  (core_rst_n)
+        .sync_rst_n  (core_rst_n),
+        .next_rst_n  (core_next_rst_n)
     );
 
     dwp_reset_sync u_apb_reset_sync (
         .clk         (pclk),
         .async_rst_n (presetn),
         .test_mode   (test_mode),
-        .sync_rst_n  (apb_rst_n)
+        .sync_rst_n  (apb_rst_n),
+        .next_rst_n  ()
+    );
+
+    // The AR port stage and its burst count survive either reset alone,
+    // because the NoC keeps their bursts. Only both resets together, the
+    // power-on reset, clear them.
+    dwp_reset_sync u_power_reset_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n | presetn),
+        .test_mode   (test_mode),
+        .sync_rst_n  (power_rst_n),
+        .next_rst_n  ()
     );
 
     // ------------------------------------------------------------------------
@@ -188,8 +203,6 @@ module dwp #(
     logic [2:0]   retire_tile_slot;
 
     // Read master, fill and banks
-    logic         arvalid;
-    logic         rready;
     logic         beat_valid;
     logic [7:0]   beat_line;
     logic [1:0]   beat_index;
@@ -479,6 +492,8 @@ module dwp #(
     dwp_axi_read u_axi_read (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .next_rst_n       (core_next_rst_n),
+        .power_rst_n      (power_rst_n),
         .job_clear        (job_clear),
         .job_abort        (job_abort),
         .scan_enable      (scan_en),
@@ -505,14 +520,14 @@ module dwp #(
         .m_axi_arcache    (m_axi_arcache),
         .m_axi_arprot     (m_axi_arprot),
         .m_axi_arqos      (m_axi_arqos),
-        .m_axi_arvalid    (arvalid),
+        .m_axi_arvalid    (m_axi_arvalid),
         .m_axi_arready    (m_axi_arready),
         .m_axi_rid        (m_axi_rid),
         .m_axi_rdata      (m_axi_rdata),
         .m_axi_rresp      (m_axi_rresp),
         .m_axi_rlast      (m_axi_rlast),
         .m_axi_rvalid     (m_axi_rvalid),
-        .m_axi_rready     (rready),
+        .m_axi_rready     (m_axi_rready),
         .beat_valid       (beat_valid),
         .beat_line        (beat_line),
         .beat_index       (beat_index),
@@ -714,10 +729,8 @@ module dwp #(
     // Port gating and scan
     // ------------------------------------------------------------------------
 
-    // The core reset holds these low directly, so that no transfer is offered
-    // or accepted in the cycle the reset is asserted.
-    assign m_axi_arvalid = arvalid & core_rst_n;
-    assign m_axi_rready = rready & core_rst_n;
+    // The registered core reset holds the stream low from the edge it asserts
+    // on, a cycle before the output stage's own flops clear.
     assign out_valid = stream_valid & core_rst_n;
 
     // The chains are stitched after placement

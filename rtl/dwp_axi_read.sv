@@ -5,6 +5,8 @@
 module dwp_axi_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         next_rst_n,
+  input  logic         power_rst_n,
   input  logic         job_clear,
   input  logic         job_abort,
   input  logic         scan_enable,
@@ -114,7 +116,9 @@ module dwp_axi_read (
   logic         builder_accept;
 
   // address channel
-  logic         ar_valid;
+  logic         issue_ready;
+  logic         issue_taken;
+  logic         stale;
 
   // burst table, 16 bursts in order
   logic [4:0]   table_tail;
@@ -130,11 +134,10 @@ module dwp_axi_read (
   logic [2:0]   head_count;
   logic [5:0]   after_set;
   logic [1:0]   after_way;
-  logic         outstanding;
+  logic         outstanding_next;
 
   // read data
-  logic         r_valid;
-  logic         r_epoch;
+  logic         r_accept;
   logic         r_error;
   logic [127:0] r_data;
   logic         r_ready;
@@ -293,7 +296,7 @@ module dwp_axi_read (
   assign entry_block = address_valid & address_block;
   assign extend = entry_block & address_merge & open_valid & !open_done;
   assign push_needed = open_valid & (open_done | (entry_block & !extend));
-  assign push_burst = push_needed & !ar_valid & !table_full & !job_abort;
+  assign push_burst = push_needed & issue_ready & !table_full & !job_abort;
   assign builder_accept = address_valid & (!address_block | extend | !open_valid | push_burst);
 
   always_ff @(posedge clk) begin
@@ -339,36 +342,38 @@ module dwp_axi_read (
   // Address channel
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_valid <= 1'b0;
-      m_axi_arid <= 4'd0;
-      m_axi_araddr <= 40'd0;
-      m_axi_arlen <= 8'd0;
-      m_axi_arcache <= 4'd0;
-      m_axi_arprot <= 3'd0;
-      m_axi_arqos <= 4'd0;
-    end
-    else if (push_burst) begin
-      ar_valid <= 1'b1;
-      m_axi_arid <= {cfg_arid_high, cfg_epoch};
-      m_axi_araddr <= {open_address, 6'd0};
-      m_axi_arlen <= {3'd0, open_count, 2'b11};
-      m_axi_arcache <= cfg_arcache;
-      m_axi_arprot <= cfg_arprot;
-      m_axi_arqos <= cfg_arqos;
-    end
-    else if (m_axi_arready) begin
-      ar_valid <= 1'b0;
-    end
-  end
-
-  assign m_axi_arvalid = ar_valid;
-
-  // Every beat is a full word of an incrementing, normal read.
-  assign m_axi_arsize = 3'd4;
-  assign m_axi_arburst = 2'b01;
-  assign m_axi_arlock = 1'b0;
+  dwp_axi_port #(
+    .BURSTS (16)
+  ) u_port (
+    .clk           (clk),
+    .power_rst_n   (power_rst_n),
+    .core_rst_n    (rst_n),
+    .next_rst_n    (next_rst_n),
+    .issue_valid   (push_burst),
+    .issue_ready   (issue_ready),
+    .issue_taken   (issue_taken),
+    .issue_id      ({cfg_arid_high, cfg_epoch}),
+    .issue_address ({open_address, 6'd0}),
+    .issue_length  ({3'd0, open_count, 2'b11}),
+    .issue_cache   (cfg_arcache),
+    .issue_prot    (cfg_arprot),
+    .issue_qos     (cfg_arqos),
+    .stale         (stale),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arlock  (m_axi_arlock),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arqos   (m_axi_arqos),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rlast   (m_axi_rlast)
+  );
 
   // ==========================================================================
   // Burst table
@@ -387,7 +392,7 @@ module dwp_axi_read (
       if (push_burst) begin
         table_tail <= table_tail + 5'd1;
       end
-      if (ar_valid & m_axi_arready) begin
+      if (issue_taken) begin
         table_issue <= table_issue + 5'd1;
       end
     end
@@ -440,28 +445,37 @@ module dwp_axi_read (
   // Read data
   // ==========================================================================
 
-  // Beats are routed by count, so rlast and rid[3:1] are not used.
+  // Beats are routed by count, so rid[3:1] is not used and rlast only
+  // closes a burst in the port stage's count. Whether a beat is used is
+  // decided as it is captured: a beat of another epoch, one taken in the
+  // stale window or one with no burst outstanding is dropped. The fill strobe
+  // then starts from a flop with no compare after it. The epoch only changes
+  // at a job start, when no burst of the job is outstanding.
+  assign m_axi_rready = r_ready & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_ready <= 1'b0;
-      r_valid <= 1'b0;
-      r_epoch <= 1'b0;
       r_error <= 1'b0;
       r_data <= 128'd0;
     end
     else begin
       r_ready <= 1'b1;
-      r_valid <= m_axi_rvalid & r_ready;
-      r_epoch <= m_axi_rid[0];
       r_error <= m_axi_rresp[1];
       r_data <= m_axi_rdata;
     end
   end
 
-  assign m_axi_rready = r_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_clear) begin
+      r_accept <= 1'b0;
+    end
+    else begin
+      r_accept <= m_axi_rvalid & m_axi_rready & (m_axi_rid[0] == cfg_epoch) & !stale & outstanding_next;
+    end
+  end
 
-  // A beat of another epoch, or one with no burst outstanding, is dropped.
-  assign beat_accept = r_valid & (r_epoch == cfg_epoch) & outstanding;
+  assign beat_accept = r_accept;
   assign beat_block = beat_count[4:2];
   assign block_end = beat_accept & (beat_count[1:0] == 2'b11);
   assign beat_last = block_last & (beat_count[1:0] == 2'b11);
@@ -490,10 +504,11 @@ module dwp_axi_read (
   assign step_line = {head_set[5:3], head_set[2:0] + step_block, head_ways[2 * step_block +: 2]};
   assign after_line = {after_set, after_way};
 
-  // The line, the last-block flag and the outstanding flag of the beat are
-  // formed a cycle ahead and held in flops, so the fill, the bank address
-  // and the forwarding compare start from registers. They are formed again
-  // every cycle, because a burst pushed into the head entry only becomes
+  // The line and the last-block flag of the beat are formed a cycle ahead
+  // and held in flops, so the fill, the bank address and the forwarding
+  // compare start from registers. The outstanding flag is formed in the same
+  // way and folded into the captured beat. Both are formed again every
+  // cycle, because a burst pushed into the head entry only becomes
   // outstanding after the cycle that reads it here. The last-block flag is
   // used only on a block's fourth beat, which never directly follows a
   // change of block, so it is taken from the current block.
@@ -501,7 +516,6 @@ module dwp_axi_read (
     if (!rst_n || job_clear) begin
       block_line <= 8'd0;
       block_last <= 1'b0;
-      outstanding <= 1'b0;
     end
     else begin
       if (burst_end) begin
@@ -514,14 +528,10 @@ module dwp_axi_read (
         block_line <= stay_line;
       end
       block_last <= (beat_block == head_count);
-      if (ar_valid & m_axi_arready) begin
-        outstanding <= (head_next != table_issue + 5'd1);
-      end
-      else begin
-        outstanding <= (head_next != table_issue);
-      end
     end
   end
+
+  assign outstanding_next = issue_taken ? (head_next != table_issue + 5'd1) : (head_next != table_issue);
 
   assign beat_valid = beat_accept;
   assign beat_line = block_line;

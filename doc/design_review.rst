@@ -64,7 +64,8 @@ by their ``+test`` plusarg.
      - Serious
      - Every burst carries a read epoch in ``m_axi_arid[0]``, flipped each
        time the core leaves reset. Beats of an old epoch, or with no burst
-       outstanding, are dropped (Interface, section 4.2).
+       outstanding, are dropped (Interface, section 4.2). Finding R3 later
+       added a count of outstanding bursts that a core reset alone keeps.
      - Testbench run ``core_reset``
    * - L2
      - A toggle-based start gave a phantom job after either reset alone.
@@ -126,3 +127,87 @@ by their ``+test`` plusarg.
      - A block always goes into the slot named by the low bits of its block
        column and row, so each half is one 16:1 choice.
      - First synthesis cell count of ``dwp_patch_rf``
+
+3 Second review
+===============
+
+A second review of the plan, also by reading, raised six more cases after
+the RTL and the first placement existed. Each was run against the design as
+it then stood. The following table gives each case, the outcome and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The last group of a row has no end anchor and steps on from the group
+       before it. With u = 10.6 + 2x/(1 + 0.004x) pixel 15 steps to 39.03
+       against an exact 38.90, so its right tap lies one pixel beyond the
+       corner projection, and a box padded for the neighbour alone would
+       leave that block unplanned and the span waiting.
+     - Serious for the plan
+     - Already handled. The box is padded by two pixels below and three
+       above the corner projections, which plans block column 5 in this
+       case, and any tap whose block lies outside the box takes the border
+       value without waiting (Specification, sections 2.3 and 2.5). In the
+       reference model no stepped tap of 2,810 served tiles under 300 random
+       perspective homographies fell outside its box. Both tests fail when
+       the padding is cut to the neighbour alone.
+     - Reference model tests ``test_box_cover.py``, testbench run
+       ``border``
+   * - R2
+     - Every bank was turned by 90 degrees to lie along the long axis. The
+       process has one gate direction, so a turned macro cannot be made,
+       and only the abstract views let placement pass.
+     - Serious
+     - Banks stand upright (R0 or MY only), across the height of the core,
+       which the synthesized size made 88.3 um against the bank's 84 um.
+       The floorplan check fails on any macro turned by 90 or 270 degrees
+       (Physical design, section on macros).
+     - Floorplan check in CI, placement and routing runs
+   * - R3
+     - A second core reset flips the one-bit epoch back while a burst from
+       before the first is still outstanding. A new job's burst then takes
+       the old burst's beats, and every later burst is offset.
+     - Serious
+     - The AR port stage counts bursts from their address to their last
+       beat, and only the power-on reset clears the count. A core reset
+       opens a stale window in which no address is offered and every beat
+       is dropped, until the count is zero (Interface, section 4.3).
+     - Testbench run ``core_reset`` (two resets with a burst held back)
+   * - R4
+     - A core reset within the two or three ``pclk`` cycles in which the
+       start acknowledge crosses could leave the request high, and the core
+       would take it as a new start after the reset.
+     - Serious for the plan
+     - Already handled. The core takes a request only after it has seen it
+       low since its reset, and the APB side drops the request when it sees
+       the core in reset (finding L2). No change.
+     - Testbench run ``core_reset`` (reset swept over the handshake)
+   * - R5
+     - The reset synchronizer's output falls between clock edges and
+       reaches about 10,000 synchronous-reset flops, so some can see the
+       assertion a cycle before others (an address cleared while
+       ``m_axi_arvalid`` stays high), and timing has no launch edge for it.
+     - Serious
+     - Two plain flops follow each reset synchronizer, so every internal
+       reset asserts and releases on a clock edge and its tree is timed
+       as an ordinary path (Specification, section 4.2).
+     - Testbench run ``core_reset`` (port stability around a reset between
+       edges), setup and hold of the reset trees in the sign-off run
+   * - R6
+     - A core reset dropped ``m_axi_arvalid`` before ``m_axi_arready``,
+       which AXI does not allow. A bridge that had begun the request would
+       hold a burst that was never issued.
+     - Serious
+     - The AR port stage keeps an offered address, with its payload, until
+       it is taken, across a core reset, and counts its burst as stale
+       (Interface, section 4.2).
+     - Testbench run ``core_reset`` and the responder's check that
+       ``m_axi_arvalid`` never falls without a handshake, in every run

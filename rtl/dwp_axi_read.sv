@@ -87,7 +87,7 @@ module dwp_axi_read (
   logic         multiply_valid;
   logic         multiply_load;
   logic [18:0]  multiply_product;
-  logic [8:0]   multiply_bx;
+  logic [33:0]  multiply_base;
   logic [7:0]   multiply_line;
   logic         multiply_merge;
   logic         multiply_close;
@@ -220,7 +220,7 @@ module dwp_axi_read (
   // Address pipeline
   // ==========================================================================
 
-  // queue head, then by * stride, then base + product + bx
+  // queue head, then by * stride beside base + bx, then their sum
   assign pick_load = !pick_valid | multiply_load;
   assign multiply_load = !multiply_valid | address_load;
   assign address_load = !address_valid | builder_accept;
@@ -250,7 +250,7 @@ module dwp_axi_read (
     if (!rst_n || job_clear || job_abort) begin
       multiply_valid <= 1'b0;
       multiply_product <= 19'd0;
-      multiply_bx <= 9'd0;
+      multiply_base <= 34'd0;
       multiply_line <= 8'd0;
       multiply_merge <= 1'b0;
       multiply_close <= 1'b0;
@@ -259,7 +259,7 @@ module dwp_axi_read (
     else if (multiply_load) begin
       multiply_valid <= pick_valid;
       multiply_product <= pick_by * cfg_src_stride;
-      multiply_bx <= pick_bx;
+      multiply_base <= cfg_src_base + 34'(pick_bx);
       multiply_line <= pick_line;
       multiply_merge <= pick_merge;
       multiply_close <= pick_close;
@@ -278,7 +278,7 @@ module dwp_axi_read (
     end
     else if (address_load) begin
       address_valid <= multiply_valid;
-      address_block_address <= cfg_src_base + 34'(multiply_product) + 34'(multiply_bx);
+      address_block_address <= multiply_base + 34'(multiply_product);
       address_line <= multiply_line;
       address_merge <= multiply_merge;
       address_close <= multiply_close;

@@ -34,8 +34,9 @@ module dwp_coord (
   // by 4 hc0 along a row and by hc1 between rows. Every tile of a job arrives,
   // refused or not, in raster order, so a tile origin is the previous one plus
   // 16 hc0, or the row origin plus 16 hc1, and tile (0, 0) starts from hc2.
-  // The sum adders are steered by flops alone, and tile_start only enables
-  // the load.
+  // The sum adders are steered by one-hot choice flops that are found from
+  // the next anchor state, so no decode sits between them and the adders,
+  // and tile_start only enables the load.
   logic               project_advance;
   logic               pending_valid;
   logic [2:0]         pending_slot;
@@ -48,21 +49,17 @@ module dwp_coord (
   logic [2:0]         anchor_slot;
   logic               anchor_refused;
   logic               anchor_last;
-  logic               anchor_odd;
   logic               anchor_load;
   logic               walk_enable;
   logic               walk_from_origin;
   logic               tile_start;
   logic               row_start;
-  logic               job_start;
 
-  assign anchor_odd = anchor_row[0];
   assign anchor_load = ~anchor_valid | project_advance;
   assign walk_enable = tile_start | (anchor_load & anchor_valid);
   assign walk_from_origin = ~anchor_valid | anchor_last;
   assign tile_start = anchor_load & pending_valid & (~anchor_valid | anchor_last);
   assign row_start = pending_row_start;
-  assign job_start = pending_job_start;
 
   // The head is taken into a register while the current tile is walked, so
   // the line list outputs do not reach the sum adders in the same cycle.
@@ -73,14 +70,10 @@ module dwp_coord (
       pending_valid <= 1'b0;
       pending_slot <= 3'd0;
       pending_refused <= 1'b0;
-      pending_row_start <= 1'b0;
-      pending_job_start <= 1'b0;
     end else if (head_take) begin
       pending_valid <= 1'b1;
       pending_slot <= head_slot;
       pending_refused <= head_refused;
-      pending_row_start <= (head_tile_x == 8'd0);
-      pending_job_start <= (head_tile_x == 8'd0) & (head_tile_y == 8'd0);
     end else if (tile_start) begin
       pending_valid <= 1'b0;
     end
@@ -113,6 +106,78 @@ module dwp_coord (
     .gated_clk   (row_clk)
   );
 
+  // Next anchor state
+  logic       row_start_next;
+  logic       job_start_next;
+  logic       anchor_valid_next;
+  logic       anchor_last_next;
+  logic [1:0] anchor_step_next;
+  logic [3:0] anchor_row_next;
+
+  always_comb begin
+    row_start_next = pending_row_start;
+    job_start_next = pending_job_start;
+    if (!rst_n | job_clear) begin
+      row_start_next = 1'b0;
+      job_start_next = 1'b0;
+    end else if (head_take) begin
+      row_start_next = (head_tile_x == 8'd0);
+      job_start_next = (head_tile_x == 8'd0) & (head_tile_y == 8'd0);
+    end
+  end
+
+  always_comb begin
+    anchor_valid_next = anchor_valid;
+    anchor_last_next = anchor_last;
+    anchor_step_next = anchor_step;
+    anchor_row_next = anchor_row;
+    if (!rst_n) begin
+      anchor_valid_next = 1'b0;
+      anchor_last_next = 1'b0;
+      anchor_step_next = 2'd0;
+      anchor_row_next = 4'd0;
+    end else if (job_clear) begin
+      anchor_valid_next = 1'b0;
+    end else if (tile_start) begin
+      anchor_valid_next = 1'b1;
+      anchor_last_next = 1'b0;
+      anchor_step_next = 2'd0;
+      anchor_row_next = 4'd0;
+    end else if (anchor_load & anchor_valid) begin
+      anchor_valid_next = ~anchor_last;
+      anchor_last_next = (anchor_row == 4'd15) & (anchor_step == 2'd2);
+      anchor_step_next = anchor_step + 2'd1;
+      anchor_row_next = anchor_row + 4'(anchor_step == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row_start <= row_start_next;
+    pending_job_start <= job_start_next;
+  end
+
+  // Sum operand choice, one-hot
+  logic origin_next;
+  logic choose_job;
+  logic choose_row;
+  logic choose_tile;
+  logic choose_anchor;
+  logic choose_down;
+  logic choose_back;
+  logic choose_ahead;
+
+  assign origin_next = ~anchor_valid_next | anchor_last_next;
+
+  always_ff @(posedge clk) begin
+    choose_job <= origin_next & job_start_next;
+    choose_row <= origin_next & ~job_start_next & row_start_next;
+    choose_tile <= origin_next & ~job_start_next & ~row_start_next;
+    choose_anchor <= ~origin_next;
+    choose_down <= ~origin_next & (anchor_step_next == 2'd3);
+    choose_back <= ~origin_next & (anchor_step_next != 2'd3) & anchor_row_next[0];
+    choose_ahead <= ~origin_next & (anchor_step_next != 2'd3) & ~anchor_row_next[0];
+  end
+
   for (genvar c = 0; c < 3; c++) begin : g_sum
     logic signed [45:0] anchor_sum;
     logic signed [45:0] tile_origin;
@@ -129,28 +194,16 @@ module dwp_coord (
     assign coefficient_y = 46'(signed'(cfg_h[96*c+32 +: 32]));
     assign coefficient_constant = 46'(signed'(cfg_h[96*c+64 +: 32]));
 
-    always_comb begin
-      walk_base = anchor_sum;
-      walk_addend = coefficient_x <<< 2;
-      walk_carry = 1'b0;
-      if (walk_from_origin) begin
-        if (job_start) begin
-          walk_base = 46'sd0;
-          walk_addend = coefficient_constant;
-        end else if (row_start) begin
-          walk_base = row_origin;
-          walk_addend = coefficient_y <<< 4;
-        end else begin
-          walk_base = tile_origin;
-          walk_addend = coefficient_x <<< 4;
-        end
-      end else if (anchor_step == 2'd3) begin
-        walk_addend = coefficient_y;
-      end else if (anchor_odd) begin
-        walk_addend = ~(coefficient_x <<< 2);
-        walk_carry = 1'b1;
-      end
-    end
+    assign walk_base = ({46{choose_anchor}} & anchor_sum)
+                     | ({46{choose_row}} & row_origin)
+                     | ({46{choose_tile}} & tile_origin);
+    assign walk_addend = ({46{choose_job}} & coefficient_constant)
+                       | ({46{choose_row}} & (coefficient_y <<< 4))
+                       | ({46{choose_tile}} & (coefficient_x <<< 4))
+                       | ({46{choose_down}} & coefficient_y)
+                       | ({46{choose_back}} & ~(coefficient_x <<< 2))
+                       | ({46{choose_ahead}} & (coefficient_x <<< 2));
+    assign walk_carry = choose_back;
 
     assign walk_sum = 46'(prefix_sum(48'(walk_base), 48'(walk_addend), walk_carry));
 
@@ -168,27 +221,19 @@ module dwp_coord (
   end
 
   always_ff @(posedge clk) begin
+    anchor_valid <= anchor_valid_next;
+    anchor_row <= anchor_row_next;
+    anchor_step <= anchor_step_next;
+    anchor_last <= anchor_last_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      anchor_valid <= 1'b0;
-      anchor_row <= 4'd0;
-      anchor_step <= 2'd0;
-      anchor_last <= 1'b0;
       anchor_slot <= 3'd0;
       anchor_refused <= 1'b0;
-    end else if (job_clear) begin
-      anchor_valid <= 1'b0;
-    end else if (tile_start) begin
-      anchor_valid <= 1'b1;
-      anchor_row <= 4'd0;
-      anchor_step <= 2'd0;
-      anchor_last <= 1'b0;
+    end else if (!job_clear & tile_start) begin
       anchor_slot <= pending_slot;
       anchor_refused <= pending_refused;
-    end else if (anchor_load & anchor_valid) begin
-      anchor_valid <= ~anchor_last;
-      anchor_row <= anchor_row + 4'(anchor_step == 2'd3);
-      anchor_step <= anchor_step + 2'd1;
-      anchor_last <= (anchor_row == 4'd15) & (anchor_step == 2'd2);
     end
   end
 
@@ -302,12 +347,18 @@ module dwp_coord (
 
   // Span s of a row uses anchor s as its base. Its step D is the difference
   // of two neighbouring anchors, the next one or the previous one, which is
-  // kept once it has left the queue.
+  // kept once it has left the queue. The operand choice is kept in one-hot
+  // flops, found from the next emit position, like the anchor walk's.
   logic [3:0]         emit_row;
   logic [1:0]         emit_step;
+  logic [3:0]         emit_row_next;
+  logic [1:0]         emit_step_next;
   logic               emit_odd;
-  logic               step_forward;
   logic               need_next;
+  logic               pick_forward;
+  logic               pick_first;
+  logic               pick_back;
+  logic               pick_end;
   logic signed [20:0] previous_x;
   logic signed [20:0] previous_y;
   logic signed [20:0] minuend_x;
@@ -316,35 +367,44 @@ module dwp_coord (
   logic signed [20:0] subtrahend_y;
   logic               base_valid;
   logic               base_load;
+  logic               sum_valid;
+  logic               sum_load;
   logic               output_load;
 
   assign emit_odd = emit_row[0];
-  assign step_forward = ~emit_odd & (emit_step != 2'd3);
-  assign need_next = step_forward | (emit_odd & (emit_step == 2'd0));
-  assign output_load = base_valid & (~span_valid | span_ready);
-  assign base_load = ~base_valid | output_load;
+  assign need_next = pick_forward | pick_first;
+  assign base_load = ~base_valid | sum_load;
   assign queue_pop = base_load & (queue_count != 2'd0) & (~need_next | (queue_count != 2'd1));
 
   always_comb begin
-    minuend_x = front_x;
-    minuend_y = front_y;
-    subtrahend_x = previous_x;
-    subtrahend_y = previous_y;
-    if (step_forward) begin
-      minuend_x = second_x;
-      minuend_y = second_y;
-      subtrahend_x = front_x;
-      subtrahend_y = front_y;
-    end else if (need_next) begin
-      subtrahend_x = second_x;
-      subtrahend_y = second_y;
-    end else if (emit_odd) begin
-      minuend_x = previous_x;
-      minuend_y = previous_y;
-      subtrahend_x = front_x;
-      subtrahend_y = front_y;
+    emit_row_next = emit_row;
+    emit_step_next = emit_step;
+    if (!rst_n | job_clear) begin
+      emit_row_next = 4'd0;
+      emit_step_next = 2'd0;
+    end else if (queue_pop) begin
+      emit_row_next = emit_row + 4'(emit_step == 2'd3);
+      emit_step_next = emit_step + 2'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    emit_row <= emit_row_next;
+    emit_step <= emit_step_next;
+    pick_forward <= ~emit_row_next[0] & (emit_step_next != 2'd3);
+    pick_first <= emit_row_next[0] & (emit_step_next == 2'd0);
+    pick_back <= emit_row_next[0] & (emit_step_next != 2'd0);
+    pick_end <= ~emit_row_next[0] & (emit_step_next == 2'd3);
+  end
+
+  // Even rows take D from the next anchor, except the last group, which takes
+  // it from the previous one. Odd rows run right to left, so D is the anchor
+  // less the next one at the first group, and the previous anchor less the
+  // current one after it.
+  assign minuend_x = ({21{pick_forward}} & second_x) | ({21{pick_back}} & previous_x) | ({21{pick_first | pick_end}} & front_x);
+  assign minuend_y = ({21{pick_forward}} & second_y) | ({21{pick_back}} & previous_y) | ({21{pick_first | pick_end}} & front_y);
+  assign subtrahend_x = ({21{pick_forward | pick_back}} & front_x) | ({21{pick_first}} & second_x) | ({21{pick_end}} & previous_x);
+  assign subtrahend_y = ({21{pick_forward | pick_back}} & front_y) | ({21{pick_first}} & second_y) | ({21{pick_end}} & previous_y);
 
   logic signed [20:0] base_x;
   logic signed [20:0] base_y;
@@ -357,22 +417,10 @@ module dwp_coord (
   logic               base_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      emit_row <= 4'd0;
-      emit_step <= 2'd0;
+    if (!rst_n | job_clear) begin
       base_valid <= 1'b0;
-    end else if (job_clear) begin
-      emit_row <= 4'd0;
-      emit_step <= 2'd0;
-      base_valid <= 1'b0;
-    end else begin
-      if (queue_pop) begin
-        emit_row <= emit_row + 4'(emit_step == 2'd3);
-        emit_step <= emit_step + 2'd1;
-      end
-      if (base_load) begin
-        base_valid <= queue_pop;
-      end
+    end else if (base_load) begin
+      base_valid <= queue_pop;
     end
   end
 
@@ -403,8 +451,11 @@ module dwp_coord (
   // Pixel coordinates
   // --------------------------------------------------------------------------
 
-  // Pixel q lies at base + ((q * D) >> 2). Beyond the 21-bit range a
-  // coordinate is clamped, which keeps every tap of it outside the plane.
+  // Pixel q lies at (4 base + q D) >> 2, pixel 3 through one carry-save row
+  // of 4 base, D and 2D. Every sum is split at bit 12 over two stages, so
+  // the low half and its carry are registered with the high operands.
+  // Beyond the 21-bit range a coordinate is clamped, which keeps every tap
+  // of it outside the plane.
   function automatic logic signed [20:0] clamp21(input logic signed [23:0] value);
     if (value[23:20] == {4{value[23]}}) begin
       return value[20:0];
@@ -412,32 +463,100 @@ module dwp_coord (
     return {value[23], {20{~value[23]}}};
   endfunction
 
-  logic signed [23:0] pixel_x [4];
-  logic signed [23:0] pixel_y [4];
-  logic [47:0]        triple_x [3];
-  logic [47:0]        triple_y [3];
-  logic [47:0]        sum_x3;
-  logic [47:0]        sum_y3;
+  assign output_load = sum_valid & (~span_valid | span_ready);
+  assign sum_load = base_valid & (~sum_valid | output_load);
 
-  // Pixel 3 sums 4 base, D and 2D through one carry-save row
-  assign triple_x[0] = 48'(base_x) << 2;
-  assign triple_x[1] = 48'(step_x);
-  assign triple_x[2] = 48'(step_x) << 1;
-  assign triple_y[0] = 48'(base_y) << 2;
-  assign triple_y[1] = 48'(step_y);
-  assign triple_y[2] = 48'(step_y) << 1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (job_clear) begin
+      sum_valid <= 1'b0;
+    end else if (~sum_valid | output_load) begin
+      sum_valid <= base_valid;
+    end
+  end
 
-  assign sum_x3 = prefix_sum(triple_x[0] ^ triple_x[1] ^ triple_x[2], majority(triple_x[0], triple_x[1], triple_x[2]) << 1, 1'b0);
-  assign sum_y3 = prefix_sum(triple_y[0] ^ triple_y[1] ^ triple_y[2], majority(triple_y[0], triple_y[1], triple_y[2]) << 1, 1'b0);
+  logic sum_clk;
 
-  assign pixel_x[0] = 24'(base_x);
-  assign pixel_y[0] = 24'(base_y);
-  assign pixel_x[1] = 24'(prefix_sum(48'(base_x), 48'(step_x >>> 2), 1'b0));
-  assign pixel_y[1] = 24'(prefix_sum(48'(base_y), 48'(step_y >>> 2), 1'b0));
-  assign pixel_x[2] = 24'(prefix_sum(48'(base_x), 48'(step_x >>> 1), 1'b0));
-  assign pixel_y[2] = 24'(prefix_sum(48'(base_y), 48'(step_y >>> 1), 1'b0));
-  assign pixel_x[3] = sum_x3[25:2];
-  assign pixel_y[3] = sum_y3[25:2];
+  dwp_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  logic [2:0] sum_slot;
+  logic       sum_refused;
+  logic [3:0] sum_row;
+  logic [1:0] sum_group;
+  logic       sum_last;
+
+  always_ff @(posedge sum_clk) begin
+    sum_slot <= base_slot;
+    sum_refused <= base_refused;
+    sum_row <= base_row;
+    sum_group <= base_group;
+    sum_last <= base_last;
+  end
+
+  // Axis 0 is x and axis 1 is y
+  logic signed [20:0] axis_base [2];
+  logic signed [21:0] axis_step [2];
+  logic signed [20:0] span_pixel [2][4];
+
+  assign axis_base[0] = base_x;
+  assign axis_base[1] = base_y;
+  assign axis_step[0] = step_x;
+  assign axis_step[1] = step_y;
+
+  for (genvar a = 0; a < 2; a++) begin : g_axis
+    logic [25:0]        scaled_base;
+    logic [25:0]        step_once;
+    logic [25:0]        step_twice;
+    logic [25:0]        left  [1:3];
+    logic [25:0]        right [1:3];
+    logic signed [20:0] held_base;
+
+    assign scaled_base = 26'(axis_base[a]) << 2;
+    assign step_once = 26'(axis_step[a]);
+    assign step_twice = 26'(axis_step[a]) << 1;
+
+    assign left[1] = scaled_base;
+    assign right[1] = step_once;
+    assign left[2] = scaled_base;
+    assign right[2] = step_twice;
+    assign left[3] = scaled_base ^ step_once ^ step_twice;
+    assign right[3] = 26'(majority(48'(scaled_base), 48'(step_once), 48'(step_twice))) << 1;
+
+    always_ff @(posedge sum_clk) begin
+      held_base <= axis_base[a];
+    end
+
+    assign span_pixel[a][0] = held_base;
+
+    for (genvar q = 1; q < 4; q++) begin : g_pixel
+      logic [12:0]        low_sum;
+      logic [11:0]        held_low;
+      logic               held_carry;
+      logic [13:0]        held_left;
+      logic [13:0]        held_right;
+      logic [13:0]        high_sum;
+      logic signed [23:0] value;
+
+      assign low_sum = 13'(prefix_sum(48'(left[q][11:0]), 48'(right[q][11:0]), 1'b0));
+
+      always_ff @(posedge sum_clk) begin
+        held_low <= low_sum[11:0];
+        held_carry <= low_sum[12];
+        held_left <= left[q][25:12];
+        held_right <= right[q][25:12];
+      end
+
+      assign high_sum = 14'(prefix_sum(48'(held_left), 48'(held_right), held_carry));
+      assign value = {high_sum, held_low[11:2]};
+      assign span_pixel[a][q] = clamp21(value);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -445,7 +564,7 @@ module dwp_coord (
     end else if (job_clear) begin
       span_valid <= 1'b0;
     end else if (~span_valid | span_ready) begin
-      span_valid <= base_valid;
+      span_valid <= sum_valid;
     end
   end
 
@@ -457,11 +576,11 @@ module dwp_coord (
       span_tile_last <= 1'b0;
       span_refused <= 1'b0;
     end else if (output_load) begin
-      span_slot <= base_slot;
-      span_row <= base_row;
-      span_group <= base_group;
-      span_tile_last <= base_last;
-      span_refused <= base_refused;
+      span_slot <= sum_slot;
+      span_row <= sum_row;
+      span_group <= sum_group;
+      span_tile_last <= sum_last;
+      span_refused <= sum_refused;
     end
   end
 
@@ -476,8 +595,8 @@ module dwp_coord (
   );
 
   always_ff @(posedge output_clk) begin
-    span_x32 <= {clamp21(pixel_x[3]), clamp21(pixel_x[2]), clamp21(pixel_x[1]), base_x};
-    span_y32 <= {clamp21(pixel_y[3]), clamp21(pixel_y[2]), clamp21(pixel_y[1]), base_y};
+    span_x32 <= {span_pixel[0][3], span_pixel[0][2], span_pixel[0][1], span_pixel[0][0]};
+    span_y32 <= {span_pixel[1][3], span_pixel[1][2], span_pixel[1][1], span_pixel[1][0]};
   end
 
   // --------------------------------------------------------------------------

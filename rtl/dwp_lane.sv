@@ -91,6 +91,8 @@ module dwp_lane (
   // 2^k, so both rows are six unsigned terms with no subtraction, reduced by
   // carry-save adders to one short sum each.
   logic [7:0]  source [4];
+  logic [35:0] pair_top;
+  logic [35:0] pair_bottom;
   logic [12:0] row_top;
   logic [12:0] row_bottom;
 
@@ -98,8 +100,10 @@ module dwp_lane (
     assign source[k] = tap_inside[k] ? tap_pixel[k] : tap_border;
   end
 
-  assign row_top = 13'(blend_terms(13'(source[0]), 13'(source[1]), tap_fx));
-  assign row_bottom = 13'(blend_terms(13'(source[2]), 13'(source[3]), tap_fx));
+  assign pair_top = blend_pair(13'(source[0]), 13'(source[1]), tap_fx);
+  assign pair_bottom = blend_pair(13'(source[2]), 13'(source[3]), tap_fx);
+  assign row_top = 13'(pair_top[17:0] + pair_top[35:18]);
+  assign row_bottom = 13'(pair_bottom[17:0] + pair_bottom[35:18]);
 
   logic [12:0] blend_top;
   logic [12:0] blend_bottom;
@@ -115,9 +119,18 @@ module dwp_lane (
   // Vertical blend and rounding
   // --------------------------------------------------------------------------
 
+  // The rounding constant joins the carry-save pair, so one adder remains
+  logic [35:0] pair_vertical;
+  logic [17:0] round_sum;
+  logic [17:0] round_carry;
   logic [17:0] vertical_sum;
 
-  assign vertical_sum = 18'(blend_terms(blend_top, blend_bottom, blend_fy)) + 18'd512;
+  localparam logic [17:0] ROUNDING = 18'd512;
+
+  assign pair_vertical = blend_pair(blend_top, blend_bottom, blend_fy);
+  assign round_sum = pair_vertical[17:0] ^ pair_vertical[35:18] ^ ROUNDING;
+  assign round_carry = ((pair_vertical[17:0] & pair_vertical[35:18]) | (pair_vertical[17:0] & ROUNDING) | (pair_vertical[35:18] & ROUNDING)) << 1;
+  assign vertical_sum = round_sum + round_carry;
 
   always_ff @(posedge output_clk) begin
     out_pixel <= vertical_sum[17:10];
@@ -127,7 +140,8 @@ module dwp_lane (
   // Blend terms
   // --------------------------------------------------------------------------
 
-  function automatic logic [17:0] blend_terms(input logic [12:0] near, input logic [12:0] far, input logic [4:0] weight);
+  // Carry-save pair {carry, sum} of the six terms
+  function automatic logic [35:0] blend_pair(input logic [12:0] near, input logic [12:0] far, input logic [4:0] weight);
     logic [17:0] terms [6];
     logic [17:0] sum_a;
     logic [17:0] carry_a;
@@ -149,7 +163,7 @@ module dwp_lane (
     carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
     sum_d = sum_c ^ carry_c ^ carry_b;
     carry_d = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
-    return sum_d + carry_d;
+    return {carry_d, sum_d};
   endfunction
 
 endmodule

@@ -94,17 +94,18 @@ module dwp_line_list (
   logic [2:0]    walk_slot;
   logic          walk_active;
   logic          walk_skip;
-  logic [2:0]    walk_x;
-  logic [2:0]    walk_y;
-  logic [2:0]    walk_x_end;
-  logic [2:0]    walk_y_end;
-  logic [2:0]    walk_bx_low;
-  logic [2:0]    walk_by_low;
+  logic [2:0]    walk_column;
+  logic [2:0]    walk_row;
+  logic [2:0]    walk_column_first;
+  logic [2:0]    walk_column_last;
+  logic [2:0]    walk_row_last;
+  logic          walk_row_end;
   logic [5:0]    walk_set;
   logic          walk_entry_valid;
   logic [1:0]    walk_entry_way;
   logic          walk_emit;
   logic          walk_finish;
+  logic          walk_done;
   logic          walk_start;
 
   // ==========================================================================
@@ -176,7 +177,7 @@ module dwp_line_list (
 
     // entries of the slot
     assign entry_write = result_valid & (result_slot == 3'(slot));
-    assign entry_clear = !rst_n | job_clear | (walk_finish & (walk_slot == 3'(slot)));
+    assign entry_clear = !rst_n | job_clear | (walk_done & (walk_slot == 3'(slot)));
     assign entry_enable = entry_write | entry_clear;
 
     dwp_clock_gate u_entry_gate (
@@ -280,7 +281,7 @@ module dwp_line_list (
         if (retire_tile_valid & (retire_tile_slot == 3'(slot))) begin
           retire_request[slot] <= 1'b1;
         end
-        else if (walk_finish & (walk_slot == 3'(slot))) begin
+        else if (walk_done & (walk_slot == 3'(slot))) begin
           retire_request[slot] <= 1'b0;
         end
       end
@@ -290,55 +291,63 @@ module dwp_line_list (
   // The walk follows the box row by row. An entry whose lookup has not yet
   // completed is waited for, so a tile that retires early still gives back
   // every reference it took.
+  //
+  // The set is kept in the walk registers, so the entry choice is steered by
+  // flops alone. A finished walk frees its slot and clears its entries one
+  // cycle later (walk_done), which keeps the entry choice off the 512 valid
+  // flops. No walk starts in that cycle.
   assign walk_slot = free_count[2:0];
-  assign walk_start = !walk_active & retire_request[walk_slot];
-  assign walk_set = {walk_by_low + walk_y, walk_bx_low + walk_x};
+  assign walk_start = !walk_active & !walk_done & retire_request[walk_slot];
+  assign walk_set = {walk_row, walk_column};
   assign walk_entry_valid = entry_valid[{walk_slot, walk_set}];
   assign walk_entry_way = entry_way[2 * {walk_slot, walk_set} +: 2];
   assign walk_emit = walk_active & !walk_skip & walk_entry_valid;
-  assign walk_finish = walk_active & (walk_skip | (walk_emit & (walk_x == walk_x_end) & (walk_y == walk_y_end)));
+  assign walk_row_end = (walk_column == walk_column_last);
+  assign walk_finish = walk_active & (walk_skip | (walk_emit & walk_row_end & (walk_row == walk_row_last)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
       walk_active <= 1'b0;
       walk_skip <= 1'b0;
-      walk_x <= 3'd0;
-      walk_y <= 3'd0;
-      walk_x_end <= 3'd0;
-      walk_y_end <= 3'd0;
-      walk_bx_low <= 3'd0;
-      walk_by_low <= 3'd0;
+      walk_column <= 3'd0;
+      walk_row <= 3'd0;
+      walk_column_first <= 3'd0;
+      walk_column_last <= 3'd0;
+      walk_row_last <= 3'd0;
     end
     else if (walk_start) begin
       walk_active <= 1'b1;
       walk_skip <= slot_refused[walk_slot] | slot_empty[walk_slot];
-      walk_x <= 3'd0;
-      walk_y <= 3'd0;
-      walk_x_end <= slot_bx1[walk_slot][2:0] - slot_bx0[walk_slot][2:0];
-      walk_y_end <= slot_by1[walk_slot][2:0] - slot_by0[walk_slot][2:0];
-      walk_bx_low <= slot_bx0[walk_slot][2:0];
-      walk_by_low <= slot_by0[walk_slot][2:0];
+      walk_column <= slot_bx0[walk_slot][2:0];
+      walk_row <= slot_by0[walk_slot][2:0];
+      walk_column_first <= slot_bx0[walk_slot][2:0];
+      walk_column_last <= slot_bx1[walk_slot][2:0];
+      walk_row_last <= slot_by1[walk_slot][2:0];
     end
     else if (walk_finish) begin
       walk_active <= 1'b0;
     end
     else if (walk_emit) begin
-      if (walk_x == walk_x_end) begin
-        walk_x <= 3'd0;
-        walk_y <= walk_y + 3'd1;
+      if (walk_row_end) begin
+        walk_column <= walk_column_first;
+        walk_row <= walk_row + 3'd1;
       end
       else begin
-        walk_x <= walk_x + 3'd1;
+        walk_column <= walk_column + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
+      walk_done <= 1'b0;
       free_count <= 4'd0;
     end
-    else if (walk_finish) begin
-      free_count <= free_count + 4'd1;
+    else begin
+      walk_done <= walk_finish;
+      if (walk_done) begin
+        free_count <= free_count + 4'd1;
+      end
     end
   end
 

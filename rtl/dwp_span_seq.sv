@@ -160,59 +160,22 @@ module dwp_span_seq #(
     assign advance    = !entry_valid[QUEUE_DEPTH-1];
     assign span_ready = advance;
 
-    // Box of the span's tile
-    logic signed [13:0] box_x0;
-    logic signed [13:0] box_x1;
-    logic signed [13:0] box_y0;
-    logic signed [13:0] box_y1;
-
+    // The box of the span's tile is only registered here. Its compares with
+    // the tap blocks wait for stage 2, which keeps them off the line list's
+    // box choice.
     assign box_slot = span_slot;
-    assign box_x0   = {5'd0, box_bx0};
-    assign box_x1   = {5'd0, box_bx1};
-    assign box_y0   = {5'd0, box_by0};
-    assign box_y1   = {5'd0, box_by1};
 
-    // Pixel positions and tap blocks
+    // Pixel positions
     logic signed [15:0] pixel_x  [4];
     logic signed [15:0] pixel_y  [4];
-    logic signed [13:0] block_x0 [4];
-    logic signed [13:0] block_x1 [4];
-    logic signed [13:0] block_y0 [4];
-    logic signed [13:0] block_y1 [4];
-    logic [3:0]         inside_x;
-    logic [3:0]         inside_x1;
-    logic [3:0]         inside_y;
-    logic [3:0]         inside_y1;
-    logic [87:0]        stage1_pixels;
+    logic [4:0]         pixel_fx [4];
+    logic [4:0]         pixel_fy [4];
 
-    // Fields kept per pixel: xi[3:0], yi[3:0], fx, fy and the four tap
-    // flags T00, T10, T01, T11 from bit 0 up
     for (genvar q = 0; q < 4; q++) begin : g_pixel
-        logic [15:0] x_bits;
-        logic [15:0] y_bits;
-
-        assign x_bits      = span_x32[21*q + 5 +: 16];
-        assign y_bits      = span_y32[21*q + 5 +: 16];
-        assign pixel_x[q]  = x_bits;
-        assign pixel_y[q]  = y_bits;
-        assign block_x0[q] = 14'(pixel_x[q] >>> 3);
-        assign block_y0[q] = 14'(pixel_y[q] >>> 3);
-        assign block_x1[q] = (x_bits[2:0] == 3'd7) ? block_x0[q] + 14'sd1 : block_x0[q];
-        assign block_y1[q] = (y_bits[2:0] == 3'd7) ? block_y0[q] + 14'sd1 : block_y0[q];
-
-        assign inside_x[q]  = block_x0[q] >= box_x0 && block_x0[q] <= box_x1;
-        assign inside_x1[q] = block_x1[q] >= box_x0 && block_x1[q] <= box_x1;
-        assign inside_y[q]  = block_y0[q] >= box_y0 && block_y0[q] <= box_y1;
-        assign inside_y1[q] = block_y1[q] >= box_y0 && block_y1[q] <= box_y1;
-
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_XI +: 4]   = x_bits[3:0];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_YI +: 4]   = y_bits[3:0];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_FX +: 5]   = span_x32[21*q +: 5];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_FY +: 5]   = span_y32[21*q +: 5];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_TAPS + 0] = !box_empty && inside_x[q] && inside_y[q];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_TAPS + 1] = !box_empty && inside_x1[q] && inside_y[q];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_TAPS + 2] = !box_empty && inside_x[q] && inside_y1[q];
-        assign stage1_pixels[PIXEL_WIDTH*q + PX_TAPS + 3] = !box_empty && inside_x1[q] && inside_y1[q];
+        assign pixel_x[q]  = span_x32[21*q + 5 +: 16];
+        assign pixel_y[q]  = span_y32[21*q + 5 +: 16];
+        assign pixel_fx[q] = span_x32[21*q +: 5];
+        assign pixel_fy[q] = span_y32[21*q +: 5];
     end
 
     // Pixel extent of the group
@@ -244,7 +207,10 @@ module dwp_span_seq #(
     logic signed [15:0] stage2_max_x;
     logic signed [15:0] stage2_min_y;
     logic signed [15:0] stage2_max_y;
-    logic [87:0]        stage2_pixels;
+    logic signed [15:0] stage2_x  [4];
+    logic signed [15:0] stage2_y  [4];
+    logic [4:0]         stage2_fx [4];
+    logic [4:0]         stage2_fy [4];
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -276,7 +242,12 @@ module dwp_span_seq #(
         stage2_max_x     <= max_x;
         stage2_min_y     <= min_y;
         stage2_max_y     <= max_y;
-        stage2_pixels    <= stage1_pixels;
+        for (int q = 0; q < 4; q++) begin
+            stage2_x[q]  <= pixel_x[q];
+            stage2_y[q]  <= pixel_y[q];
+            stage2_fx[q] <= pixel_fx[q];
+            stage2_fy[q] <= pixel_fy[q];
+        end
     end
 
     // Block range of the taps: min(xi) >> 3 to (max(xi) + 1) >> 3
@@ -299,6 +270,40 @@ module dwp_span_seq #(
     assign stage2_box_x1 = {5'd0, stage2_bx1};
     assign stage2_box_y0 = {5'd0, stage2_by0};
     assign stage2_box_y1 = {5'd0, stage2_by1};
+
+    // Tap blocks inside the box. Fields kept per pixel: xi[3:0], yi[3:0],
+    // fx, fy and the four tap flags T00, T10, T01, T11 from bit 0 up.
+    logic [87:0] stage2_pixels;
+
+    for (genvar q = 0; q < 4; q++) begin : g_tap
+        logic signed [13:0] block_x0;
+        logic signed [13:0] block_x1;
+        logic signed [13:0] block_y0;
+        logic signed [13:0] block_y1;
+        logic               inside_x;
+        logic               inside_x1;
+        logic               inside_y;
+        logic               inside_y1;
+
+        assign block_x0 = 14'(stage2_x[q] >>> 3);
+        assign block_y0 = 14'(stage2_y[q] >>> 3);
+        assign block_x1 = (stage2_x[q][2:0] == 3'd7) ? block_x0 + 14'sd1 : block_x0;
+        assign block_y1 = (stage2_y[q][2:0] == 3'd7) ? block_y0 + 14'sd1 : block_y0;
+
+        assign inside_x  = block_x0 >= stage2_box_x0 && block_x0 <= stage2_box_x1;
+        assign inside_x1 = block_x1 >= stage2_box_x0 && block_x1 <= stage2_box_x1;
+        assign inside_y  = block_y0 >= stage2_box_y0 && block_y0 <= stage2_box_y1;
+        assign inside_y1 = block_y1 >= stage2_box_y0 && block_y1 <= stage2_box_y1;
+
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_XI +: 4]   = stage2_x[q][3:0];
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_YI +: 4]   = stage2_y[q][3:0];
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_FX +: 5]   = stage2_fx[q];
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_FY +: 5]   = stage2_fy[q];
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_TAPS + 0] = !stage2_empty && inside_x && inside_y;
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_TAPS + 1] = !stage2_empty && inside_x1 && inside_y;
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_TAPS + 2] = !stage2_empty && inside_x && inside_y1;
+        assign stage2_pixels[PIXEL_WIDTH*q + PX_TAPS + 3] = !stage2_empty && inside_x1 && inside_y1;
+    end
 
     assign max_x_next = stage2_max_x + 17'sd1;
     assign max_y_next = stage2_max_y + 17'sd1;
@@ -405,11 +410,17 @@ module dwp_span_seq #(
 
     assign push = advance && stage3_valid;
 
+    // The pulse is registered twice, so the long wire to the status count
+    // starts from a flop of its own. WINDOW counts a cycle later.
+    logic window_seen;
+
     always_ff @(posedge clk) begin
         if (clear) begin
+            window_seen  <= 1'b0;
             window_pulse <= 1'b0;
         end else begin
-            window_pulse <= push && window;
+            window_seen  <= push && window;
+            window_pulse <= window_seen;
         end
     end
 
@@ -730,6 +741,11 @@ module dwp_span_seq #(
     logic [2:0]             query_context;
     logic [2:0]             query_tile;
     logic [5:0]             query_set_reg;
+    logic                   answer_pending;
+    logic [2:0]             answer_context;
+    logic [5:0]             answer_set;
+    logic                   answer_valid;
+    logic [1:0]             answer_way;
     logic [7:0]             query_line;
     logic                   query_filling;
     logic                   query_filled;
@@ -785,9 +801,30 @@ module dwp_span_seq #(
         end
     end
 
-    assign query_slot    = query_tile;
-    assign query_set     = query_set_reg;
-    assign query_line    = {query_set_reg, query_way};
+    assign query_slot = query_tile;
+    assign query_set  = query_set_reg;
+
+    // The line list answer is registered before the filling flag is chosen,
+    // which keeps its 512-way choice and the 256-way flag choice in separate
+    // cycles. The context stays in QUERY for the extra cycle. A fill that
+    // completes meanwhile has already cleared its flag when it is read.
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            answer_pending <= 1'b0;
+            answer_context <= '0;
+            answer_set     <= '0;
+            answer_valid   <= 1'b0;
+            answer_way     <= '0;
+        end else begin
+            answer_pending <= query_pending;
+            answer_context <= query_context;
+            answer_set     <= query_set_reg;
+            answer_valid   <= query_valid;
+            answer_way     <= query_way;
+        end
+    end
+
+    assign query_line    = {answer_set, answer_way};
     assign query_filling = line_filling[query_line];
     assign query_filled  = fill_done_valid && fill_done_line == query_line;
 
@@ -959,8 +996,8 @@ module dwp_span_seq #(
             if (query_win[c]) begin
                 state_next[c] = QUERY;
             end
-            if (query_pending && query_context == 3'(c)) begin
-                state_next[c] = query_valid ? LINE : IDLE;
+            if (answer_pending && answer_context == 3'(c)) begin
+                state_next[c] = answer_valid ? LINE : IDLE;
             end
             if (read_accept && read_choice == 3'(c)) begin
                 state_next[c] = READ;
@@ -984,17 +1021,13 @@ module dwp_span_seq #(
         if (clear) begin
             for (int c = 0; c < 8; c++) begin
                 context_state[c] <= IDLE;
-                context_block[c] <= '0;
                 context_line[c]  <= '0;
             end
             context_ready <= '0;
         end else begin
             for (int c = 0; c < 8; c++) begin
                 context_state[c] <= state_next[c];
-                if (query_win[c]) begin
-                    context_block[c] <= context_target[c];
-                end
-                if (query_pending && query_context == 3'(c) && query_valid) begin
+                if (answer_pending && answer_context == 3'(c) && answer_valid) begin
                     context_line[c]  <= query_line;
                     context_ready[c] <= !query_filling || query_filled;
                 end else if (forward_hit[c]) begin
@@ -1002,6 +1035,30 @@ module dwp_span_seq #(
                 end
             end
         end
+    end
+
+    // The block of a context loads through its own clock gate, so the late
+    // query choice drives one enable and not a multiplexer on every bit.
+    for (genvar c = 0; c < 8; c++) begin : g_context_block
+        logic        block_clk;
+        logic [15:0] block;
+
+        dwp_clock_gate u_block_gate (
+            .clk         (clk),
+            .enable      (query_win[c] || clear),
+            .test_enable (scan_enable),
+            .gated_clk   (block_clk)
+        );
+
+        always_ff @(posedge block_clk) begin
+            if (clear) begin
+                block <= '0;
+            end else begin
+                block <= context_target[c];
+            end
+        end
+
+        assign context_block[c] = block;
     end
 
     // A write retires the leading context and hands the lead to the other
@@ -1042,8 +1099,13 @@ module dwp_span_seq #(
     assign head_row_first = look_entry[0][LA_ROW_FIRST];
     assign credit_ok      = credit_count != 3'd0 || !head_row_first || phase;
     assign issue          = entry_valid[0] && &head_ready && credit_ok;
-    assign pop            = issue && (PHASES == 1 || phase);
     assign credit_take    = issue && !phase && head_row_first;
+
+    // The second half of a span always issues in the cycle after the first,
+    // because the first half's blocks are present and held by then. At two
+    // lanes the queue therefore shifts on phase alone, which keeps the fill
+    // path off the queue registers.
+    assign pop = (PHASES == 1) ? issue : phase;
 
     always_ff @(posedge clk) begin
         if (clear) begin

@@ -59,12 +59,21 @@ bytes, so a block or beat delivered to the wrong place shows in the pixels.
 The workload run uses an image-like texture over its plane instead, to give
 representative switching activity.
 
-The responder accepts addresses with a chosen ``arready`` rate and returns
-each burst after a fixed latency plus optional jitter. Bursts of one ID are
-returned in order. Other IDs may be interleaved beat by beat. It can insert
-gaps in ``rvalid``, pause inside a burst, hold all data, and answer beats with
+The responder raises ``arready`` only in a cycle after it has seen
+``m_axi_arvalid`` high, at a chosen rate, and lowers it after each
+handshake, so an address always waits at least one cycle. A run can also
+hold ``arready`` low. Each burst returns after a fixed latency plus optional
+jitter, or after a long chosen latency for the next few bursts. Bursts of
+one ID are returned in order, so later bursts of that ID wait behind a slow
+one. Other IDs may be interleaved beat by beat. It can insert gaps in
+``rvalid``, pause inside a burst, hold all data, and answer beats with
 SLVERR, DECERR or EXOKAY. A run can also arm one pause before a chosen beat
 of a chosen block.
+
+A burst whose address was offered before the core last entered reset is
+stale. The responder answers it like any other, checks only its format, and
+takes no job's plane or attributes to check it against. Its beats must be
+accepted once the core is out of reset, and the design drops them.
 
 1.3 Stream sink
 ---------------
@@ -92,21 +101,31 @@ comparison and the end-of-job checks of section 2.1.
      - Interface 4.2
    * - Every block of a burst lies inside the source plane
      - Interface 4.2
+   * - At the end of a job, no block outside its boxes was read, and each
+       block of a set that holds at most four blocks of the job was read once
+     - Interface 4.2, Specification 3.2
    * - ``arcache``, ``arprot``, ``arqos`` and ``arid[3:1]`` equal AXI_ATTR
      - Interface 2.2
    * - ``arid[0]`` is fixed within a job and flips with each core reset
      - Interface 4.3
-   * - No address is issued while no job runs
+   * - No address is issued while no job runs, other than a stale one
      - Interface 4.1
-   * - ``arvalid`` and its payload hold until accepted
+   * - ``arvalid`` and its payload hold until accepted, across resets too
      - Interface 4.2
-   * - ``rready`` is high whenever the core is out of reset
-     - Interface 4.2
-   * - ``out_valid`` and its payload hold until accepted
-     - Interface 4.1
+   * - No address rises after the entry edge E2 while ``rst_n`` is low
+     - Interface 4.3
+   * - No address is offered while a stale burst has not returned its last beat
+     - Interface 4.3
+   * - ``rready`` is high from edge R5 on
+     - Interface 4.2, 4.3
+   * - ``out_valid`` and its payload hold until accepted, except across E2
+     - Interface 4.1, 4.3
    * - Rows come in raster tile order, rows 0 to 15, with ``out_last`` on row 15
      - Interface 4.1
-   * - ``arvalid``, ``rready`` and ``out_valid`` are low during ``rst_n``
+   * - ``rready`` and ``out_valid`` are low from E2 while ``rst_n`` is low
+     - Interface 4.3
+   * - AXI and stream outputs change only at a rising ``clk`` edge, and APB
+       outputs, ``irq`` and ``scan_out`` only at a rising ``pclk`` edge
      - Interface 4.3
    * - ``apb_pready`` and ``irq`` are low during ``presetn``
      - Interface 4.3
@@ -114,6 +133,14 @@ comparison and the end-of-job checks of section 2.1.
      - Interface 2.4
    * - ``scan_out`` is low
      - Interface 2.1
+
+The edges E2 and R5 are those of the reset table in Interface section 4.3.
+The bench counts rising ``clk`` edges from the fall and the rise of
+``rst_n``, and each check at an edge judges the port values set at the edge
+before. A row or address transferred at E1 or E2 belongs to the job that the
+reset cuts short and is checked against it. Output timing is checked on
+every change of an output, not by sampling, so a change at any time other
+than a rising edge of the output's clock fails the run, a glitch included.
 
 2.1 End of a job
 ----------------
@@ -151,14 +178,14 @@ table. The last column gives the design review findings that a run covers.
      - 25 random jobs each: rotation, scale from 0.3 to 2.8, perspective, planes that wrap at 2^40, random AXI_ATTR and border, latency from 10 to 150 cycles with jitter, gaps in ``arready`` and ``rvalid``, pauses inside bursts, EXOKAY beats, and random ``out_ready`` with stalls
      - L3
    * - ``+test=border``
-     - Turned views larger than their plane on every side, a one-block plane, empty boxes, and the top row of a 1920x1080 view turned 15 degrees, with back-pressure
-     - O3
+     - Turned views larger than their plane on every side, a one-block plane, empty boxes, the top row of a 1920x1080 view turned 15 degrees, with back-pressure, and the extrapolated last group of section 3.3 on planes of 8 and 5 blocks
+     - O3, R1
    * - ``+test=errors``
      - SLVERR and DECERR beats (AXI_ERROR, ERROR and ``irq`` under each enable), EXOKAY taken as OKAY, START clearing AXI_ERROR, a scale-2.5 job wholly refused, a bird's-eye job with 42 of 64 tiles refused, and a perspective job with 33 groups under the window rule
      - L3
    * - ``+test=core_reset``
-     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and 0, 13, 26 and 39 cycles after START, each with no activity and no interrupt afterwards
-     - L1, L2
+     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` in mid-row and ``rst_n`` with every way of a set referenced
+     - L1, L2, R3 to R6
    * - ``+test=apb_reset``
      - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job
      - L2
@@ -166,11 +193,11 @@ table. The last column gives the design review findings that a run covers.
      - Address bits 1:0 ignored, read-back masks, byte strobes, every error response of Interface section 3.2, the limits of section 3.3, START without its strobe, START with ABORT, ABORT while idle, job registers frozen while BUSY, ABORT with a row held by the stream, W1C and the enable mask
      - 
    * - ``+test=cache``
-     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), and evictions under back-pressure and jitter
+     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, the same after an ABORT with every way of the set referenced, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), evictions under back-pressure and jitter, five blocks of a set in each of three tile rows, four jobs whose tile rows share one source band, and evictions in every set
      - L4, L5
    * - ``+test=vectors``
-     - The three jobs of the reference model's vector files, including a plane that wraps at 2^40
-     - 
+     - The four jobs of the reference model's vector files, including a plane that wraps at 2^40 and the extrapolated last group of section 3.3
+     - R1
 
 3.1 Constructed cache cases
 ---------------------------
@@ -181,7 +208,9 @@ of block row 1 into the four ways of set {1, 0}, and tile 6 ends with block
 32 of that row. With the stream stalled from the start, block 32 finds no way
 at zero and waits. When tile 0 retires, block 0 is the only way at zero, so
 block 32 takes it, and the next lookup is block 0 itself, the first block of
-tile (0, 1). The run requires every pixel and exactly two reads of block 0.
+tile (0, 1). The tiles of row 1 then find each block of the set evicted in
+turn by the one looked up before it, so the run requires every pixel and
+exactly two reads of each of blocks 0, 8, 16, 24 and 32 of block row 1.
 
 The paused-burst case maps x to x + 7 and y to y + 7 over 2x2 tiles, so the
 last block of the last box (5, 5) is padding that no tap uses, and it is the
@@ -192,6 +221,91 @@ may rise until the beats are returned, and the next job starts at once.
 The eight-tile case stalls the stream from the start of a 12x1-tile job and
 counts the tiles whose own blocks have been read after 3,000 cycles. More
 than eight fails the run.
+
+The eviction case is run again after an ABORT, in the ``cache`` run, and
+after ``rst_n``, in the ``core_reset`` run, each taken while the stream has
+been stalled for 3,000 cycles, so that all four ways of set {1, 0} hold a
+reference. Block 32 can only find a way if the abort or the reset returned
+every count to zero, so a count left over shows as a hang or as a changed
+number of reads in the set.
+
+The five-block case runs the x mapping of the eviction case over 7x3 tiles
+with y fixed at 6, so every tile row has the boxes of the first. Sets {0, 0}
+and {1, 0} then take blocks 0, 8, 16, 24 and 32 of block rows 0 and 1 in
+each tile row. The planner stays eight tiles ahead, so every lookup of those
+blocks finds the four ways held by the other four blocks and waits for the
+oldest of their tiles to retire. Every such lookup misses, and each of the
+ten blocks must be read exactly three times. A line whose count stays up
+after its tile retires keeps its block, which is then read fewer times.
+
+The shared-band jobs set h10 and h11 to zero, so every output row samples
+the same source rows and tile (tx, 1) needs exactly the blocks of tile
+(tx, 0). With 6 to 9 tiles a row, x scales of 2.2 to 2.29 and random
+back-pressure, the lookups of one tile row hit lines whose references the
+row above is giving up, and every box row holds more than four blocks of
+some sets, so a count that is one too low lets a referenced line be evicted
+and a count one too high holds a line for ever. The last job of the run
+steps 5x5-block boxes over a 36x36-block plane (x and y scaled by 2.3) and
+evicts in all 64 sets.
+
+3.2 Reset cases
+---------------
+
+The ``core_reset`` run asserts ``rst_n`` 0.05 to 0.65 ns after a clock edge,
+between the edges of ``clk``. The cases below follow the first part of the
+run.
+
+Two resets with a burst held. A 4x2-tile job runs behind a responder whose
+first burst returns only after 4,000 cycles, with its later bursts queued
+behind it in order. ``rst_n`` is pulsed for 40 cycles, and 200 cycles after
+the release it is pulsed again, while every burst of the job is still held.
+The next job is then programmed and started. Its bursts carry the same ID as
+the held ones, because two resets flip the epoch back. The responder returns
+the old bursts first. The global checks require that no address is offered
+before the last old burst has returned its last beat, and the job must give
+every pixel and end with no burst outstanding. A second pass pauses the first
+burst after two of its four beats, so that the core is reset with a burst
+partly returned.
+
+``rst_n`` during the start handshake. A one-tile job is started, and
+``rst_n`` falls 0 to 90 core cycles after the START write completes, in steps
+of three cycles and at seven phases within a cycle, which covers the two to
+three ``pclk`` cycles in which the acknowledge crosses back. ``rst_n`` is held
+for about 90 cycles. In reset STATUS must read CORE_RESET alone. After the
+release no address may be taken for a job, no row may arrive and no interrupt
+may rise for 600 cycles, STATUS and IRQ_STATUS must read zero, and a new
+CTRL.START must then run the job with every pixel checked.
+
+``rst_n`` with an address waiting. ``arready`` is held low until a job's first
+address is offered, and ``rst_n`` falls off the edge a few cycles later. The
+global checks require the address to stay offered with the same payload,
+``rready`` and ``out_valid`` to stay low in reset, and every output to change
+only on a ``clk`` edge. In the first pass ``arready`` rises 20 cycles into the
+reset, and the address must be taken while the core is in reset. In the
+second it rises 60 cycles after the release. The next job is programmed
+while the core is in reset, once STATUS reads CORE_RESET alone, because job
+registers stay frozen until the APB side has seen BUSY fall. In both passes
+the stale burst is answered, its beats are taken after the release, and the
+next job, started at once, must be exact.
+
+``rst_n`` in mid-row. A 2x1-tile job is reset after 3, 7, 11 and 15 rows, at
+different phases of the row, with ``out_ready`` high, so that spans are in the
+lanes when the core enters reset. The same job is started again at once and
+must be exact.
+
+3.3 Extrapolated last group
+---------------------------
+
+The ``border`` run and a vector file use the homography with rows
+(2.0424, 0, 10.6), (0, 1, 10) and (0.004, 0, 1), so u = 10.6 + 2x / (1 + 0.004x)
+and v = (y + 10) / (1 + 0.004x). In row 0 of tile 0 anchor 12 lands at 33.50
+and the step of the group before it takes pixel 15 to 39.03, while its
+projection is 38.91. The right taps of pixel 15 are at x = 40, in block
+column 5. On a plane of 8 blocks the box reaches block 5, and the bench
+checks that every such tap lies inside it. On a plane of 5 blocks the box
+ends at block 4, so those taps take the border value. Both jobs have two
+tiles and must match the pixel function exactly. ``model/test_dwp_model.py``
+checks the same figures on the reference model.
 
 4 Measurements
 ==============
@@ -222,56 +336,94 @@ Figure                     Definition
 =========
 
 The design is built with two lanes. The following table gives the figures
-of ``signoff run signoff/dwp.toml --only lock,design,bench`` on the two-lane
-RTL of commit 7e8261c, in which all twelve runs passed.
+of ``signoff run signoff/dwp.toml --only lock,design,bench`` on the RTL with
+the AR port stage and the retimed resets of Interface section 4.3, in which
+all twelve runs passed. The figures of commit 7e8261c are given beside them.
 
-======================  ====================  ===========
-Figure                  Value                 Limit
-======================  ====================  ===========
-tile_cycles             129.69                160
-lanes                   2
-lane-cycles a tile      259.4                 320
-tile_cycles_15deg       129.94
-peak_tile_cycles        128.00                128
-fill_latency_cycles     12                    12
-======================  ====================  ===========
+======================  ==========  ==========  ===========
+Figure                  Port stage  7e8261c     Limit
+======================  ==========  ==========  ===========
+tile_cycles             129.77      129.69      160
+lanes                   2           2
+lane-cycles a tile      259.5       259.4       320
+tile_cycles_15deg       130.16      129.94
+peak_tile_cycles        128.00      128.00      128
+fill_latency_cycles     12          12          12
+======================  ==========  ==========  ===========
 
 The fill latency is at its limit at two lanes, because a row takes eight
 issue cycles and the first span of a row is the one that waits. Any stage
 added between the fill and the output row would break it.
 
-The following table gives the runs made earlier, at four lanes, with
-Verilator 5.046 (single thread) at ``+period_ns=0.943``. Times are wall-clock
-times of the built bench on a shared machine. Building the bench takes about
-100 s on two threads.
+The following table gives the wall-clock time of each run, as the sign-off
+command reports it, with Verilator 5.046 (single thread) on a shared machine
+at ``+period_ns=0.943``. The first column is the bench before the reset and
+cache cases of sections 3.1 to 3.3 on the RTL of commit 17295fd, the second
+the present bench on the RTL with the port stage. Building the bench took
+between 3 and 10 minutes, depending on the load of the machine.
 
-===========================  ========  =======  ===================================
-Run                          Time, s   Result   Figures
-===========================  ========  =======  ===================================
-``workload``                 2.74      pass     tile_cycles 66.46, lanes 4,
-                                                tile_cycles_15deg 67.24
-``peak``                     0.20      pass     peak_tile_cycles 64.02
-``fill_latency``             0.07      pass     fill_latency_cycles 8
-``random +seed=1``           0.91      pass
-``random +seed=2``           0.66      pass
-``border``                   0.30      pass
-``errors``                   0.34      pass
-``core_reset``               0.38      pass
-``apb_reset``                0.31      pass
-``apb``                      0.57      pass
-``cache``                    0.39      pass
-``vectors``                  0.08      pass
-Total                        6.95
-===========================  ========  =======  ===================================
+===========================  ==========  ==========
+Run                          Before, s   Now, s
+===========================  ==========  ==========
+``workload``                 9.25        12.84
+``peak``                     1.07        1.63
+``fill_latency``             0.12        0.13
+``random +seed=1``           2.62        2.49
+``random +seed=2``           2.68        3.09
+``border``                   1.10        1.36
+``errors``                   1.25        1.62
+``core_reset``               0.73        3.28
+``apb_reset``                0.66        0.77
+``apb``                      0.80        1.60
+``cache``                    1.23        4.12
+``vectors``                  0.21        0.35
+Total                        21.15       29.56
+===========================  ==========  ==========
 
-The workload figure is 66.46 cycles a tile, or 265.8 lane-cycles at four
-lanes against the limit of 320. The reference model's cycle estimate for the
-same twelve jobs is 67.81. The checks were seen to fail on bad input:
-corrupted read data, a wrong expected row, AXI_ATTR, REFUSED and epoch
-expectations, a withheld burst, a short watchdog, a skipped row, a changed
-row of a vector file and a missing vector file each stopped a run with
-``BENCH FAIL``. The ``random`` run also passed with seeds 3 to 12, and the
-reset, ``apb`` and ``fill_latency`` runs at clock periods of 0.5 and 2.0 ns.
+The ``workload`` run simulates nearly the same cycles in both columns
+(208,914 against 208,787), so most of its change from 9.25 to 12.84 s is the
+load of the shared machine. The new ``core_reset`` and ``cache`` cases add
+about 5.4 s.
+
+The present bench was also run on the RTL of commit 17295fd, which has
+neither the port stage nor the retimed resets. There ``core_reset`` and
+``apb_reset`` fail, as the Interface now requires, and the other ten runs
+pass. The following table gives the first failure of each reset case on that
+RTL. The ``core_reset`` cases were run one at a time from a copy of the bench
+without the output timing check, which would otherwise stop the run at its
+first reset.
+
+==================================  ===========================================
+Case                                First failure on commit 17295fd
+==================================  ===========================================
+Output timing (every run)           an AXI or stream output falls 0.13 ns
+                                    after a ``clk`` edge, as ``rst_n`` falls,
+                                    and an APB output falls 8.94 ns after a
+                                    ``pclk`` edge, as ``presetn`` falls
+First ``core_reset`` part           the new job offers an address while 8 stale
+                                    bursts are outstanding
+Two resets with a burst held        an address offered with 4 stale bursts
+                                    outstanding
+``rst_n`` during the start          ``m_axi_arvalid`` withdrawn when the reset
+handshake                           meets an address waiting for ``arready``
+``rst_n`` with an address waiting   ``m_axi_arvalid`` withdrawn before
+                                    ``arready``
+``rst_n`` in mid-row                passes
+``rst_n`` with lines held           ``out_valid`` withdrawn before the entry
+                                    edge
+Extrapolated last group             passes (``border`` and ``vectors``)
+==================================  ===========================================
+
+The workload figure at four lanes was 66.46 cycles a tile, or 265.8
+lane-cycles against the limit of 320, and the reference model's cycle
+estimate for the same twelve jobs is 67.81. The checks were seen to fail on
+bad input: corrupted read data, a wrong expected row, AXI_ATTR, REFUSED and
+epoch expectations, a withheld burst, a short watchdog, a skipped row, a
+changed row of a vector file and a missing vector file each stopped a run
+with ``BENCH FAIL``, and the reset checks failed on commit 17295fd as the
+table above gives. Earlier benches also passed the ``random`` run with
+seeds 3 to 12, and the reset, ``apb`` and ``fill_latency`` runs at clock
+periods of 0.5 and 2.0 ns. These were not repeated on the present bench.
 
 6 Limits
 ========
@@ -285,8 +437,9 @@ The following are not checked.
   address, row or interrupt once the abort has completed.
 - Whether IRQ_STATUS.DONE rises after a short ``presetn`` whose abort ends
   after the release, which the Interface leaves open.
-- Whether a block is read again while its line stays valid, except in the
-  ``peak`` and ``cache`` runs, where the expected reads are known.
+- Whether a block is read again while its line stays valid, in a set that
+  needs more than four blocks of the job, except in the ``peak`` and
+  ``cache`` runs, where the expected reads are known.
 - ``LANES`` = 4 is no longer run, since the design's default is 2. The
   bench's own ``LANES`` constant must follow the design's default.
 - Scan shift and test mode.
@@ -294,21 +447,34 @@ The following are not checked.
 7 Own checks
 ============
 
-Three scripts measure the targets that the sign-off command does not. Each
-fails when a tool it needs is missing or too old, when its input can't be
-read, when a compile or simulation fails or runs past its time limit, and
-when the summary line that it reads is missing. The following table lists
-them.
+Five scripts measure the targets that the sign-off command does not. Each
+fails when a tool it needs is missing or too old, when an input can't be
+read, when a tool session or simulation fails or runs past its time limit,
+and when a line or section that it reads is missing. The following table
+lists them.
 
-====================  ==============================  ==========================================
-Script                Input                           Passes when
-====================  ==============================  ==========================================
-check_reset_x.py      RTL of design.json and models   no control output is unknown after reset
-check_cells.py        database or flat netlist        SLVT at most 28% of cells and hold
-                                                      buffers under 8% of cell area
-check_scan.py         stitched database or netlist    every chain carries its pattern from
-                                                      scan_in to scan_out
-====================  ==============================  ==========================================
+======================  ==================================  ==========================================
+Script                  Input                               Passes when
+======================  ==================================  ==========================================
+check_reset_x.py        RTL of design.json and models       no control output is unknown after reset
+check_cells.py          database or flat netlist            SLVT at most 28% of cells and hold
+                                                            buffers under 8% of cell area
+check_layout.py         final and synthesized databases     starting utilization, pin edges, macro
+                                                            orientation and layers as in section 7.3
+check_clock_tree.py     database with a clock tree          skew, insertion delay and port sinks
+                                                            within the budgets of section 7.4
+check_scan.py           final netlist, or a database        every chain carries its pattern from
+                                                            scan_in to scan_out
+======================  ==================================  ==========================================
+
+``make signoff`` first runs the self-tests of section 7.6 and builds the
+block to GDS. It then runs the sign-off command, the placement check of the
+Conesus-DWP Physical Design document and ``make own-checks``, which runs the
+five scripts on the final database, the final netlist and the parasitics
+that the command extracts. Every check runs even after an earlier one has
+failed, and the target fails if any of them failed. The command's own
+verdict SIGNOFF OPEN, in which every failure stands on the pending list,
+counts as passed.
 
 7.1 Four-state reset simulation
 -------------------------------
@@ -357,16 +523,89 @@ buffers are the instances that the flow's hold repair inserts, named ``hold``
 followed by a number. The SLVT share is counted in cells and the hold-buffer
 share in standard-cell area. An input without standard cells fails.
 
-7.3 Scan shift simulation
+7.3 Outline, pins, macros and layers
+------------------------------------
+
+``check_layout.py`` reads the final database and the synthesized database
+(``1_synth.odb``) in one OpenROAD session and checks the targets of the
+following table.
+
+===========================  ================================================================
+Target                       Rule
+===========================  ================================================================
+Starting utilization         synthesized cells, every plain flop counted as SDFHx1, and
+                             macros over the final core area, 48% within one point
+Pin edges                    every signal port has pins only on its edge of the pin plan
+                             (``m_axi_*`` north, ``out_*`` south, all others west)
+Macro orientation            every macro is R0, R180, MX or MY, and every macro of the
+                             synthesized netlist is placed
+Signal layers                no wire, via or port pin of a signal or clock net above M7,
+                             and every connected signal net is routed
+M1                           an M1 wire of a signal net must touch an M1 pin of a cell on
+                             the same net, as the router's pin access does
+Supply layers                every supply net has wires on M8 and M9, and supply ports
+                             have pins on M8 and M9 only
+===========================  ================================================================
+
+The wires are read as the router left them, path by path, so a via counts
+on both of its layers. The utilization rule is the derivation of the outline
+in the Conesus-DWP Physical Design document, section 2.1, applied to the
+final core, so it holds the outline that is signed off and not only the one
+that was placed.
+
+7.4 Clock tree
+--------------
+
+The specification gives no figure for the clock tree, so
+``check_clock_tree.py`` holds it to the budgets of the following table. They
+apply at the slow (SS) and the fast (FF) corner, each timed in its own
+OpenROAD session with the kit's Liberty files of every Vt and the SRAM views.
+
+===========================  ====================  ====================  =====================
+Figure                       clk                   pclk                  Rule
+===========================  ====================  ====================  =====================
+Skew between any two sinks   47.2 ps               500 ps                5% of the period
+Insertion delay              377.2 ps              4,000 ps              40% of the period
+Port sink from the mean      47.2 ps               500 ps                5% of the period,
+                                                                         at least 30 ps
+===========================  ====================  ====================  =====================
+
+Sinks are the clock pins of the edge-triggered registers and of the SRAMs,
+since the SRAM clock pins are on the register tree. Clock gates are not
+sinks. The port budgets count from the mean arrival at the registers, and
+sign-off holds the registers on port paths to 5% of the period (at least
+30 ps) from that mean. The skew budget holds every sink to the same window,
+including the SRAMs, which the command's own skew and latency figures leave
+out. The 5% early and late clock derates cost up to a tenth of the latency
+below the point where a path's launch and capture branches part, so an
+insertion delay of 40% of the period costs at most 4% of it (38 ps).
+
+Port sinks are the clock pins of the registers and macros that a port of
+the interface reaches, or is reached from, through logic alone: AXI4
+(``m_axi_*``) and the stream (``out_*``) on ``clk``, APB (``apb_*`` and
+``irq``) on ``pclk``. Their offset is taken from the mean of the clock's
+register sinks. A sink that hangs on the clock port's own net shows that no
+tree was built, and fails. Each sink must take exactly one clock.
+
+The script creates both clocks at their periods with propagated latency and
+reads no SDC, so the port drivers and the derates of the SDC are not
+applied. ``make own-checks`` gives it the parasitics that sign-off extracts
+(``parasitics/SS.spef`` and ``FF.spef`` of its output folder). Without them
+it estimates parasitics from placement with the kit's layer values, and
+says so in a note.
+
+7.5 Scan shift simulation
 -------------------------
 
 ``check_scan.py`` reads a flat netlist, or writes one from a database with
-OpenROAD. It follows each chain from ``scan_in[i]`` through buffers,
-inverters and SI pins to the ``test_mode`` gate and ``scan_out[i]``, and
-counts its flops and inversions. SDFHx1 has only QN, so every flop inverts.
-The trace fails when a chain stops, forks, loops or ends on another port,
-when a scan flop is on no chain, and when the SE pin of a scan flop or clock
-gate is not driven from ``scan_en``.
+OpenROAD. In ``make own-checks`` it reads the final netlist that sign-off
+writes (``layout/final.v``, physical cells removed). It follows each chain
+from ``scan_in[i]`` through buffers, inverters and SI pins to the
+``test_mode`` gate and ``scan_out[i]``, and counts its flops and inversions.
+SDFHx1 has only QN, so every flop inverts. The trace fails when a chain
+stops, forks, loops or ends on another port, when a scan flop is on no
+chain, and when the SE pin of a scan flop or clock gate is not driven from
+``scan_en``.
 
 The kit ships Verilog for RVT cells only, so the cell models are built at run
 time by Yosys from the kit's typical Liberty of all three Vt flavours. The
@@ -379,11 +618,14 @@ chain. Once a chain of L flops is full, ``scan_out[i]`` must show the bit
 entered L shifts earlier, inverted once for each flop and inverter, for 64
 further shifts.
 
-7.4 Self-tests
+7.6 Self-tests
 --------------
 
 ``scripts/selftest_checks.sh`` runs each script on a bad input and passes only
-when the script fails with the expected message. The following table lists
+when the script fails with the expected messages. The layout and clock tree
+cases are databases that the scripts in ``tests/cases/layout`` and
+``tests/cases/clock_tree`` build with OpenROAD at test time, from the small
+scan netlist and from a small netlist of 18 flops. The following table lists
 the cases.
 
 ================  ==========================================  ================================
@@ -397,29 +639,74 @@ cells_empty       netlist with only a tap cell                no standard cells
 cells_missing     a database that does not exist              input can't be read
 scan_cut          small netlist with one SI pin cut           chain 3 broken in the trace
 scan_clock        small netlist with one flop on ``pclk``     chain 2 wrong in simulation
+layout_faults     6.7% utilization, a tag array turned R90,   each of the six faults
+                  ``m_axi_arvalid`` on the south edge, a
+                  signal wire on M8, an M1 wire away from
+                  its net's pins, supplies on M5 alone
+layout_missing    a database that does not exist              input can't be read
+clock_no_tree     small design placed without a clock tree    sinks on the clock port's net
+clock_delayed     small design with a tree and 20 buffers     skew, insertion delay and the
+                  before one AXI register's clock pin         AXI port sink
 ================  ==========================================  ================================
 
 8 Mutants
 =========
 
 ``signoff run signoff/dwp.toml --only mutants`` on commit 7e8261c met both
-bars (26 of 30 drawn over all modules and 14 of 20 in control logic) in
-1,273 s on four cores. The following survivors were left, and each still
-needs a better test. None has one yet.
+bars (26 of 30 drawn over all modules and 14 of 20 in control logic) and
+left survivors 12, 29, 31, 91, 99, 101, 102 and 103. The reset, eviction and
+shared-band cases of sections 3.1 and 3.2 were written for them. They test
+behaviour at the ports that the specification requires, and none reads the
+design's internals.
 
-=========  =====================================================================
-Survivor   Mutant
-=========  =====================================================================
-12         ``dwp_lane``: reset of ``tap_loaded`` held off by the issue strobe
-29, 103    ``dwp_tag_lookup``: reset or clear of the reference counts stuck
-31         ``dwp_tag_lookup``: an address bit of the count array's write
-99, 101    ``dwp_tag_lookup``: a count that gains and loses in one cycle
-91         ``dwp_job_ctrl``: WINDOW's saturation at 0xFFFF
-102        ``dwp_axi_read``: reset of the beat counter
-=========  =====================================================================
+The same command on the present bench and the RTL with the port stage took
+1,113 s on three cores. It caught 27 of 30 mutants over all modules (90%)
+and 15 of 20 in control logic (75%), and set 13 aside by its own rules. The
+draw has changed with the RTL, so the numbers below are those of this run.
+The following table lists its survivors.
 
-Survivors 99 and 101 show that no run makes a retirement and a hit meet on
-one line in one cycle, which is case T6 of the Protocol models document.
-Survivors 29, 102 and 103 show that no run resets the core while those
-counters are non-zero and then checks a later job that would read them.
-Survivor 91 needs 65,535 window spans, which no short run reaches.
+=========  ================================================  ====================================
+Survivor   Mutant                                            Why it is left
+=========  ================================================  ====================================
+12         ``dwp_lane``: a term of the clear of              not found, the job start also
+           ``tap_loaded`` stuck at 1                         clears the flag
+17         ``dwp_reset_sync``: ``test_mode`` term of the     test mode is held low in the bench
+           APB reset's retiming stage stuck at 0
+29         ``dwp_tag_lookup``: counts not cleared by         every job start clears them too
+           ``rst_n``
+91         ``dwp_job_ctrl``: WINDOW never saturates          65,535 groups, see below
+100        ``dwp_tag_lookup``: line 39 (set 9, way 3)        set 9 never needs eviction with
+           loses its count only together with a gain         that line referenced in any run
+103        ``dwp_tag_lookup``: the same on line 33           caught by the five-block case,
+           (set 8, way 1)                                    which came after this run
+104        ``dwp_axi_read``: beat counter not cleared by     every job start clears it too
+           ``rst_n``
+105        ``dwp_tag_lookup``: count of line 179             set 44 never has all four ways
+           (set 44, way 3) held at zero                      referenced at a fifth lookup
+=========  ================================================  ====================================
+
+Survivors 29 and 104 are registers that the job start clears as well as the
+core reset, and no job runs between the two. A reset that misses them cannot
+be seen at the ports, so they are equivalent in function. Survivor 12 sits
+on the same kind of clear, and the ``rst_n`` cases in mid-row did not reach
+it. Survivors
+100, 103 and 105 each change one of the 256 lines. They show only when
+their own set is under eviction with the line referenced, which the
+constructed cases arrange for sets {0, 0} and {1, 0} alone. The shared-band
+and every-set jobs put all sets under eviction, but not with every way
+referenced at the moment of a lookup.
+
+The five-block case was then added and run on the mutant tool's own build
+of the design (``mutated.v`` of that run) with the present bench. The
+``cache`` run passes with no mutant on and fails with mutant 103 on (block
+0,1 read twice where three reads are required), and still passes with
+mutants 100 and 105 on. The full mutant run was not repeated with this case,
+so its figures above do not count 103 as caught.
+
+Survivor 91 stays a survivor. The edge rule of Specification section 2.4
+keeps the steps of an unrefused tile small, so only strong perspective puts
+a group under the window rule. A search of the reference model over 3,000
+random perspective homographies found at most 7 such groups in one tile, and
+the ``errors`` run reaches 33 in 8 tiles. 65,535 groups would need about
+9,400 tiles, some 1.2 million cycles, which takes about a minute in the
+bench and does not fit the 40 seconds allowed for all runs.

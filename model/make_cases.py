@@ -130,10 +130,20 @@ def jobs(rng):
     refused = model.Job(h, 12, 10, 12, 3, 2, border=0x01, src_base=0xFF_FFFF_F000)
     refused.source = random_plane(rng, 12, 10, 12)
 
+    # Perspective in x, u = 10.6 + 2x / (1 + 0.004x). Pixel 15 steps to 39.03
+    # against 38.91 projected, and on this 5-block plane its right taps take
+    # the border value.
+    h = (model.quantize(2.0424, 16), 0, model.quantize(10.6, 16),
+         0, 1 << 16, model.quantize(10.0, 16),
+         model.quantize(0.004, 30), 0, 1 << 30)
+    extrapolate = model.Job(h, 5, 6, 5, 2, 1, border=0x3A, src_base=0x7_0000_0400)
+    extrapolate.source = random_plane(rng, 5, 6, 5)
+
     return [
         ("job_rotate15.txt", "15 degrees, scale 1.0, stride 8, corners outside the plane", rotate),
         ("job_perspective.txt", "-5 degrees, scale 1.5, perspective 0.02 in y, one empty tile", ground),
         ("job_refused.txt", "refusal rules 1 to 3, empty tiles, window groups, plane wrapping at 2^40", refused),
+        ("job_extrapolate.txt", "last group extrapolated past the box, perspective 0.004 in x", extrapolate),
     ]
 
 

@@ -307,6 +307,46 @@ def test_last_group_extrapolates():
     assert plan.x32[0, 5, 15] == anchors[3][1] + ((3 * step) >> 2)
 
 
+def test_last_group_box_covers_stepped_taps():
+    # u = 10.6 + 2x / (1 + 0.004x) and v = (y + 10) / (1 + 0.004x)
+    h = (model.quantize(2.0424, 16), 0, model.quantize(10.6, 16),
+         0, 1 << 16, model.quantize(10.0, 16),
+         model.quantize(0.004, 30), 0, 1 << 30)
+    for x, y in ((0, 0), (15, 0), (12, 7), (15, 15)):
+        w = 1 + 0.004 * x
+        _, x32, y32 = reference_project(h, x, y)
+        assert abs(x32 / 32 - (10.6 + 2 * x / w)) <= 1 / 32
+        assert abs(y32 / 32 - (y + 10) / w) <= 1 / 32
+
+    # Pixel 15 steps from anchor 12 with the step of group 2 and lands
+    # 0.13 pixel right of its projection
+    job = make_job(h, image(48, 64, seed=11), 2, 1, border=0x3A)
+    plan = model.geometry(job)
+    _, exact, _ = reference_project(h, 15, 0)
+    assert (int(plan.x32[0, 0, 15]), exact) == (1249, 1245)
+    assert plan.x32[0, 0, 15] >> 5 == 39 and exact >> 5 == 38
+
+    # Every stepped tap of tile 0 lies inside the padded box
+    assert (plan.bx0[0], plan.bx1[0], plan.by0[0], plan.by1[0]) == (1, 5, 0, 3)
+    xi = plan.x32[0] >> 5
+    yi = plan.y32[0] >> 5
+    assert (xi >> 3).min() >= plan.bx0[0] and ((xi + 1) >> 3).max() <= plan.bx1[0]
+    assert (yi >> 3).min() >= plan.by0[0] and ((yi + 1) >> 3).max() <= plan.by1[0]
+    assert ((xi[:, 15] + 1) >> 3 == 5).all()
+
+    # On a plane of 5 blocks the box ends at block 4, so the right taps of
+    # pixel 15 take the border value
+    narrow = make_job(h, image(48, 40, seed=11), 2, 1, border=0x3A)
+    plan = model.geometry(narrow)
+    assert plan.bx1[0] == 4 and not plan.refused.any() and not plan.window.any()
+    result = model.run(narrow, plan)
+    rows, refused, window = reference_job(narrow)
+    assert (result.rows == rows).all()
+    assert (result.refused, result.window) == (refused, window) == (0, 0)
+    right = (plan.x32[0, :, 15] >> 5) + 1
+    assert ((right >> 3) > plan.bx1[0]).all() and ((plan.x32[0, :, 15] & 31) > 0).all()
+
+
 def test_jobs_against_transcription():
     rng = np.random.default_rng(9)
     settings = [

@@ -8,6 +8,12 @@ module dwp_tb;
 
   localparam int LANES = 2;
 
+  // The core enters reset at the second rising clk edge after rst_n falls and
+  // works normally until then. m_axi_rready is high again from the fifth edge
+  // at which rst_n is sampled high.
+  localparam int RESET_ENTRY_EDGE = 2;
+  localparam int RESET_EXIT_EDGES = 4;
+
   // --------------------------------------------------------------------------
   // Ports of the design
   // --------------------------------------------------------------------------
@@ -118,8 +124,9 @@ module dwp_tb;
   bit     verbose;
   longint clk_cycle;
   bit     failed;
-  bit     rst_n_sampled;
-  int     rst_n_held;
+  int     rst_n_low_edges;
+  int     rst_n_high_edges;
+  int     core_era;
   int     presetn_held;
 
   job_t   running_job;
@@ -180,17 +187,75 @@ module dwp_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Core reset as seen at the ports
+  // --------------------------------------------------------------------------
+
+  // The edge counts are registered, so every check at an edge sees the counts
+  // of the edge before, which matches the port values it samples.
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
-    if (rst_n !== rst_n_sampled)
-      rst_n_held <= 0;
-    else if (rst_n_held < 1000000)
-      rst_n_held <= rst_n_held + 1;
-    rst_n_sampled <= rst_n;
-    if (rst_n_sampled === 1'b0 && rst_n_held > 1) begin
-      if (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0 || out_valid !== 1'b0)
-        fail("arvalid, rready or out_valid high while rst_n is low");
+    if (rst_n === 1'b0) begin
+      if (rst_n_low_edges < 1000000)
+        rst_n_low_edges <= rst_n_low_edges + 1;
+      if (rst_n_low_edges == RESET_ENTRY_EDGE - 1)
+        core_era <= core_era + 1;
+      rst_n_high_edges <= 0;
     end
+    else begin
+      rst_n_low_edges <= 0;
+      if (rst_n_high_edges < 1000000)
+        rst_n_high_edges <= rst_n_high_edges + 1;
+    end
+
+    // rready and out_valid are low from the entry edge on
+    if (rst_n_low_edges >= RESET_ENTRY_EDGE && (m_axi_rready !== 1'b0 || out_valid !== 1'b0))
+      fail("m_axi_rready or out_valid high while the core is in reset");
+  end
+
+  function automatic bit core_settled();
+    return rst_n === 1'b1 && rst_n_high_edges > RESET_EXIT_EDGES;
+  endfunction
+
+  // Asserts rst_n off a clock edge, waits until the core is in reset and drops
+  // what the bench still expected of the job it cuts short. Rows and
+  // addresses transferred before the entry edge are checked as usual.
+  task automatic enter_core_reset(real offset_ns);
+    #(offset_ns) rst_n = 1'b0;
+    while (rst_n_low_edges <= RESET_ENTRY_EDGE)
+      @(posedge clk);
+    job_running = 0;
+    expected_rows.delete();
+  endtask
+
+  task automatic leave_core_reset(real offset_ns);
+    @(posedge pclk);
+    #(offset_ns) rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Port timing
+  // --------------------------------------------------------------------------
+
+  // Every output changes only at a rising edge of its own clock, reset
+  // assertion included.
+  realtime clk_edge_ns;
+  realtime pclk_edge_ns;
+
+  always @(posedge clk) clk_edge_ns = $realtime;
+  always @(posedge pclk) pclk_edge_ns = $realtime;
+
+  always @(m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock,
+           m_axi_arcache, m_axi_arprot, m_axi_arqos, m_axi_arvalid, m_axi_rready,
+           out_valid, out_data, out_tile_x, out_tile_y, out_row, out_last) begin
+    if ($realtime > 0 && $realtime != clk_edge_ns)
+      fail($sformatf("AXI or stream output changed %0.3f ns after a clk edge (arvalid %b rready %b out_valid %b)",
+                     $realtime - clk_edge_ns, m_axi_arvalid, m_axi_rready, out_valid));
+  end
+
+  always @(apb_prdata, apb_pready, apb_pslverr, irq, scan_out) begin
+    if ($realtime > 0 && $realtime != pclk_edge_ns)
+      fail($sformatf("APB output, irq or scan_out changed %0.3f ns after a pclk edge", $realtime - pclk_edge_ns));
   end
 
   always @(posedge pclk) begin
@@ -234,8 +299,11 @@ module dwp_tb;
     int seed;
     clk_cycle         = 0;
     failed            = 0;
-    rst_n_sampled     = 0;
-    rst_n_held        = 0;
+    rst_n_low_edges   = 0;
+    rst_n_high_edges  = 0;
+    core_era          = 0;
+    clk_edge_ns       = 0;
+    pclk_edge_ns      = 0;
     presetn_held      = 0;
     job_running       = 0;
     apb_issued        = 0;
@@ -250,6 +318,7 @@ module dwp_tb;
     r_busy            = 0;
     r_pause           = 0;
     ar_waiting        = 0;
+    stale_accepted    = 0;
     beats_accepted    = 0;
     blocks_read       = 0;
     error_beats       = 0;

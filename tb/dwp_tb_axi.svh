@@ -10,6 +10,7 @@ typedef struct {
   longint      due;
   int          stall_beat;
   int          stall_cycles;
+  int          era;
 } burst_t;
 
 typedef struct {
@@ -36,6 +37,12 @@ int     burst_stall_percent;
 int     burst_stall_cycles;
 bit     interleave_ids;
 bit     responder_hold;
+bit     arready_force_low;
+
+// The next slow_bursts bursts return after slow_latency cycles. Later bursts
+// of the same ID queue behind them, so the order is kept.
+int     slow_bursts;
+int     slow_latency;
 
 // Source blocks of a vector file, by block index from the plane base
 logic [511:0] case_blocks [longint];
@@ -56,6 +63,8 @@ logic [3:0]   ar_id_q;
 logic [39:0]  ar_addr_q;
 logic [7:0]   ar_len_q;
 bit           ar_waiting;
+int           ar_offer_era;
+longint       stale_accepted;
 bit           r_busy;
 int           r_burst;
 int           r_pause;
@@ -78,6 +87,9 @@ function automatic void responder_defaults();
   burst_stall_cycles  = 0;
   interleave_ids      = 0;
   responder_hold      = 0;
+  arready_force_low   = 0;
+  slow_bursts         = 0;
+  slow_latency        = 0;
   stall_block_armed   = 0;
 endfunction
 
@@ -89,6 +101,17 @@ endfunction
 // Address channel
 // ----------------------------------------------------------------------------
 
+task automatic check_format(logic [39:0] address, logic [7:0] length);
+  if (m_axi_arsize !== 3'd4 || m_axi_arburst !== 2'd1 || m_axi_arlock !== 1'b0)
+    fail($sformatf("AR size %0d burst %0d lock %0d", m_axi_arsize, m_axi_arburst, m_axi_arlock));
+  if (length > 31 || (length & 3) != 3)
+    fail($sformatf("AR length %0d", length));
+  if (address[5:0] != 0)
+    fail($sformatf("AR address %h not 64-byte aligned", address));
+  if (int'(address[11:0]) + (int'(length) + 1) * 16 > 4096)
+    fail($sformatf("AR address %h length %0d crosses 4 KB", address, length));
+endtask
+
 task automatic check_address(logic [3:0] id, logic [39:0] address, logic [7:0] length);
   longint offset;
   longint block;
@@ -97,15 +120,8 @@ task automatic check_address(logic [3:0] id, logic [39:0] address, logic [7:0] l
   int     by;
   read_record_t record;
 
-  if (m_axi_arsize !== 3'd4 || m_axi_arburst !== 2'd1 || m_axi_arlock !== 1'b0)
-    fail($sformatf("AR size %0d burst %0d lock %0d", m_axi_arsize, m_axi_arburst, m_axi_arlock));
-  if (length > 31 || (length & 3) != 3)
-    fail($sformatf("AR length %0d", length));
-  if (address[5:0] != 0)
-    fail($sformatf("AR address %h not 64-byte aligned", address));
+  check_format(address, length);
   blocks = (int'(length) + 1) / 4;
-  if (int'(address[11:0]) + (int'(length) + 1) * 16 > 4096)
-    fail($sformatf("AR address %h length %0d crosses 4 KB", address, length));
   if (!job_running)
     fail($sformatf("AR address %h with no job running", address));
   if (m_axi_arcache !== running_job.attr[3:0] || m_axi_arprot !== running_job.attr[6:4] ||
@@ -137,9 +153,16 @@ task automatic check_address(logic [3:0] id, logic [39:0] address, logic [7:0] l
   blocks_read += blocks;
 endtask
 
-task automatic accept_address(logic [3:0] id, logic [39:0] address, logic [7:0] length);
+// A burst offered before the core last entered reset belongs to no job. Its
+// beats must still be taken, and they are dropped by the design.
+task automatic accept_address(logic [3:0] id, logic [39:0] address, logic [7:0] length, bit stale);
   burst_t burst;
-  check_address(id, address, length);
+  if (stale) begin
+    check_format(address, length);
+    stale_accepted++;
+  end
+  else
+    check_address(id, address, length);
   burst.id           = id;
   burst.address      = longint'(address);
   burst.beats        = length + 1;
@@ -147,6 +170,11 @@ task automatic accept_address(logic [3:0] id, logic [39:0] address, logic [7:0] 
   burst.due          = clk_cycle + read_latency + ((read_jitter > 0) ? ($urandom % (read_jitter + 1)) : 0);
   burst.stall_beat   = -1;
   burst.stall_cycles = 0;
+  burst.era          = ar_offer_era;
+  if (slow_bursts > 0) begin
+    burst.due = clk_cycle + slow_latency;
+    slow_bursts--;
+  end
   if (percent(burst_stall_percent)) begin
     burst.stall_beat   = 1 + ($urandom % length);
     burst.stall_cycles = 1 + ($urandom % burst_stall_cycles);
@@ -154,28 +182,59 @@ task automatic accept_address(logic [3:0] id, logic [39:0] address, logic [7:0] 
   bursts.push_back(burst);
 endtask
 
+// Bursts offered before the core last entered reset whose last beat has not
+// been transferred.
+function automatic int stale_outstanding();
+  int count;
+  count = 0;
+  foreach (bursts[n])
+    if (bursts[n].era != core_era)
+      count++;
+  return count;
+endfunction
+
 always @(posedge clk) begin
-  if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
-    if (!rst_n_sampled)
-      fail("AR accepted while rst_n is low");
-    if (verbose)
-      note($sformatf("AR id %h address %h length %0d", m_axi_arid, m_axi_araddr, m_axi_arlen));
-    accept_address(m_axi_arid, m_axi_araddr, m_axi_arlen);
+  bit offered;
+  offered = m_axi_arvalid === 1'b1;
+
+  // A new request rises only out of reset, and only once every burst from
+  // before the last core reset has returned its last beat. The entry edge is
+  // still a normal edge for the core, so a request may rise there.
+  if (offered && !ar_waiting) begin
+    ar_offer_era = (rst_n_low_edges == RESET_ENTRY_EDGE) ? core_era - 1 : core_era;
+    if (rst_n_low_edges > RESET_ENTRY_EDGE)
+      fail("m_axi_arvalid raised while the core is in reset");
+    if (ar_offer_era == core_era && stale_outstanding() != 0)
+      fail($sformatf("AR address %h offered with %0d bursts from before the core reset outstanding",
+                     m_axi_araddr, stale_outstanding()));
   end
 
-  // arvalid is never withdrawn and its payload holds until accepted
-  if (ar_waiting && rst_n_sampled && rst_n === 1'b1 && rst_n_held > 3) begin
-    if (m_axi_arvalid !== 1'b1)
+  // arvalid is never withdrawn and its payload holds until accepted, in
+  // reset as well
+  if (ar_waiting) begin
+    if (!offered)
       fail("m_axi_arvalid withdrawn before m_axi_arready");
     else if (m_axi_arid !== ar_id_q || m_axi_araddr !== ar_addr_q || m_axi_arlen !== ar_len_q)
       fail("AR payload changed while waiting for m_axi_arready");
   end
-  ar_waiting <= m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+
+  if (offered && m_axi_arready === 1'b1) begin
+    if (verbose)
+      note($sformatf("AR id %h address %h length %0d%s", m_axi_arid, m_axi_araddr, m_axi_arlen,
+                     (ar_offer_era != core_era) ? " (from before the core reset)" : ""));
+    accept_address(m_axi_arid, m_axi_araddr, m_axi_arlen, ar_offer_era != core_era);
+  end
+  ar_waiting <= offered && m_axi_arready !== 1'b1;
   ar_id_q    <= m_axi_arid;
   ar_addr_q  <= m_axi_araddr;
   ar_len_q   <= m_axi_arlen;
 
-  m_axi_arready <= percent(arready_percent);
+  // arready rises only in the cycle after arvalid is seen, and falls after
+  // each handshake
+  if (offered && m_axi_arready !== 1'b1 && !arready_force_low)
+    m_axi_arready <= percent(arready_percent);
+  else
+    m_axi_arready <= 1'b0;
 end
 
 // ----------------------------------------------------------------------------
@@ -255,8 +314,6 @@ always @(posedge clk) begin
     r_pause--;
 
   if (r_busy && m_axi_rready === 1'b1) begin
-    if (!rst_n_sampled)
-      fail("R beat accepted while rst_n is low");
     beats_accepted++;
     last_beat_cycle = clk_cycle;
     if (m_axi_rresp[1])
@@ -270,11 +327,11 @@ always @(posedge clk) begin
     present_beat();
 
   // rready is high whenever the core is out of reset in normal operation
-  if (m_axi_rvalid === 1'b1 && m_axi_rready !== 1'b1 && rst_n_sampled && rst_n === 1'b1 && rst_n_held > 3)
+  if (m_axi_rvalid === 1'b1 && m_axi_rready !== 1'b1 && core_settled())
     fail("m_axi_rready low with the core out of reset");
 
   // constant attributes, and scan outputs held low outside test mode
-  if (rst_n_sampled && rst_n === 1'b1 && rst_n_held > 3 &&
+  if (core_settled() &&
       (m_axi_arsize !== 3'd4 || m_axi_arburst !== 2'd1 || m_axi_arlock !== 1'b0 || scan_out !== 8'h00))
     fail("m_axi_arsize, arburst, arlock or scan_out off its constant value");
 end

@@ -171,6 +171,46 @@ task automatic wait_clk(longint cycles);
   repeat (cycles) @(posedge clk);
 endtask
 
+// A set that holds at most four blocks of the whole job never evicts, so each
+// of its blocks is read exactly once, and no block outside the boxes is read.
+task automatic check_reads(job_t job, string what);
+  int     set_blocks [64];
+  int     read_count [longint];
+  tile_t  tile;
+  longint key;
+  int     bx;
+  int     by;
+  foreach (set_blocks[s])
+    set_blocks[s] = 0;
+  for (int ty = 0; ty < job.tiles_y; ty++)
+    for (int tx = 0; tx < job.tiles_x; tx++) begin
+      plan_tile(job, tx, ty, tile);
+      if (tile.refused || tile.empty)
+        continue;
+      for (int y = tile.by0; y <= tile.by1; y++)
+        for (int x = tile.bx0; x <= tile.bx1; x++)
+          if (!read_count.exists(longint'(y) * 1024 + x)) begin
+            read_count[longint'(y) * 1024 + x] = 0;
+            set_blocks[((y & 7) << 3) | (x & 7)]++;
+          end
+    end
+  foreach (reads[n])
+    if (reads[n].job == job_count)
+      for (int b = 0; b < reads[n].blocks; b++) begin
+        key = longint'(reads[n].by) * 1024 + reads[n].bx + b;
+        if (!read_count.exists(key))
+          fail($sformatf("%s: block %0d,%0d read, outside every box", what, reads[n].bx + b, reads[n].by));
+        else
+          read_count[key]++;
+      end
+  foreach (read_count[k]) begin
+    bx = int'(k % 1024);
+    by = int'(k / 1024);
+    if (set_blocks[((by & 7) << 3) | (bx & 7)] <= 4 && read_count[k] != 1)
+      fail($sformatf("%s: block %0d,%0d read %0d times, its set never needs eviction", what, bx, by, read_count[k]));
+  end
+endtask
+
 // Checks the registers of a job that ran to its end, clears its interrupt and
 // adds its cycles to the throughput count.
 task automatic finish_job_body(string what, bit expect_error);
@@ -200,6 +240,7 @@ task automatic finish_job_body(string what, bit expect_error);
   apb_expect(REG_IRQ_STATUS, 0);
   if (irq !== 1'b0)
     fail($sformatf("%s: irq high after IRQ_STATUS was cleared", what));
+  check_reads(running_job, what);
   job_running = 0;
   cycles = last_row_cycle - job_start_cycle;
   perf_cycles += cycles;

@@ -242,6 +242,48 @@ task automatic run_border();
   set_rotation(job, 15.0, 1.0, 960.0, 540.0, 960.0, 540.0);
   run_job(job);
   finish_job("border 1920x1080 top row");
+
+  // extrapolated last group on a plane of 8 blocks, whose box holds every
+  // stepped tap, and of 5 blocks, where the taps of pixel 15 leave the box
+  for (int width = 8; width >= 5; width -= 3) begin
+    job = extrapolated_job(BASE_B, width, 8'h3A);
+    check_extrapolation(job, width == 8);
+    run_job(job);
+    finish_job($sformatf("border extrapolated group, plane %0d blocks wide", width));
+  end
+endtask
+
+// u = 10.6 + 2x / (1 + 0.004x), the perspective term shrinking v as well.
+// Anchor 12 lands at 33.50 and the step of the group before gives pixel 15
+// at 39.03, where the projection gives 38.91.
+function automatic job_t extrapolated_job(longint base, int width, logic [7:0] border);
+  job_t job;
+  job = make_job(base, width, 6, width, 2, 1, border, ATTR);
+  job.h[0] = q16(2.0424);
+  job.h[2] = q16(10.6);
+  job.h[4] = q16(1.0);
+  job.h[5] = q16(10.0);
+  job.h[6] = q30(0.004);
+  return job;
+endfunction
+
+task automatic check_extrapolation(job_t job, bit covered);
+  tile_t tile;
+  int    pixel_x [16];
+  int    pixel_y [16];
+  int    exact_x;
+  int    exact_y;
+  plan_tile(job, 0, 0, tile);
+  row_positions(job, 0, 0, 0, pixel_x, pixel_y);
+  void'(project(job, 15, 0, exact_x, exact_y));
+  if (pixel_x[15] != 1249 || exact_x != 1245 || tile.bx1 != (covered ? 5 : 4))
+    fail($sformatf("border set-up: pixel 15 at %0d/32, projected %0d/32, box to block %0d",
+                   pixel_x[15], exact_x, tile.bx1));
+  for (int j = 0; j < 16; j++) begin
+    row_positions(job, 0, 0, j, pixel_x, pixel_y);
+    if (tap_inside(tile, (pixel_x[15] >>> 5) + 1, pixel_y[15] >>> 5) != covered)
+      fail($sformatf("border set-up: tap of pixel 15 in row %0d against the box", j));
+  end
 endtask
 
 // ----------------------------------------------------------------------------
@@ -343,12 +385,108 @@ endtask
 // core_reset
 // ----------------------------------------------------------------------------
 
+// START from the first pclk cycle after rst_n until it is taken.
+task automatic start_after_reset(job_t job, string what);
+  begin_job(job);
+  apb_transfer(1, REG_CTRL, 32'h1, 4'hF, 12);
+  if (apb_error)
+    fail($sformatf("%s: CTRL.START still refused twelve transfers after rst_n", what));
+  job_start_cycle = apb_complete_cycle;
+  note($sformatf("%s: START taken at attempt %0d after rst_n", what, apb_attempts));
+endtask
+
+function automatic logic [3:0] first_id_of_job(int job);
+  foreach (reads[n])
+    if (reads[n].job == job)
+      return reads[n].id;
+  return 4'hx;
+endfunction
+
+// Two core resets while the bursts of a job are held at the responder, then a
+// job whose bursts carry the same ID, because two resets flip the epoch back.
+// Pass 0 holds the first burst whole, pass 1 pauses it after two beats.
+task automatic two_resets_with_burst_held(int pass);
+  job_t       first;
+  job_t       second;
+  tile_t      tile;
+  logic [3:0] old_id;
+  string      what;
+  what = $sformatf("core_reset two resets, pass %0d", pass);
+  read_latency = 40;
+  first = rotated_job(BASE_A, 40, 30, 4, 2, 6.0 + pass, 0.9, 8'h12);
+  if (pass == 0) begin
+    slow_bursts  = 1;
+    slow_latency = 4000;
+  end
+  else begin
+    plan_tile(first, 0, 0, tile);
+    stall_block_address = (first.base + (longint'(tile.by0) * first.stride + tile.bx0) * 64) & ADDRESS_MASK;
+    stall_block_beat    = 2;
+    stall_block_cycles  = 4000;
+    stall_block_armed   = 1;
+  end
+  run_job(first);
+  while (bursts.size() < 3 || (pass == 1 && r_pause == 0))
+    @(posedge clk);
+  old_id = bursts[0].id;
+  wait_clk(20);
+  if (bursts[0].sent != 2 * pass)
+    fail($sformatf("%s set-up: %0d beats of the held burst returned", what, bursts[0].sent));
+  note($sformatf("%s: rst_n with %0d bursts held, %0d beats of the first returned", what, bursts.size(), bursts[0].sent));
+  enter_core_reset(0.31);
+  wait_clk(40);
+  leave_core_reset(0.5);
+  wait_clk(200);
+  enter_core_reset(0.62);
+  wait_clk(40);
+  if (stale_outstanding() == 0 || bursts[0].sent != 2 * pass)
+    fail($sformatf("%s set-up: the held burst returned before the second reset", what));
+  leave_core_reset(0.2);
+
+  second = rotated_job(BASE_B, 30, 20, 3, 2, -20.0 + pass, 0.9, 8'h13);
+  program_job(second);
+  start_after_reset(second, what);
+  finish_job(what);
+  if (first_id_of_job(job_count) !== old_id)
+    fail($sformatf("%s set-up: new bursts use ID %h, the held ones %h", what, first_id_of_job(job_count), old_id));
+endtask
+
+// The eviction case of the cache run: with the stream stalled, tiles 0 to 6
+// fill the four ways of set {1, 0} and block 32 of tile 6 waits for a way.
+function automatic job_t eviction_job(int tiles_y);
+  job_t job;
+  job = make_job(BASE_B, 40, 8, 40, 7, tiles_y, 8'hE1, ATTR);
+  job.h[0] = q16(2.33);
+  job.h[2] = q16(2.0);
+  job.h[4] = q16(0.5);
+  job.h[5] = q16(3.0);
+  return job;
+endfunction
+
+task automatic run_eviction_job(string what);
+  job_t job;
+  job = eviction_job(2);
+  ready_force_low = 1;
+  run_job(job);
+  wait_clk(3000);
+  ready_force_low = 0;
+  finish_job(what);
+
+  // Set {1, 0} takes blocks 0, 8, 16, 24 and 32 of block row 1 in both tile
+  // rows. Each tile of row 1 finds its block of the set evicted by the one
+  // looked up before it, so every one of the five is read twice.
+  for (int bx = 0; bx <= 32; bx += 8)
+    if (reads_of_block(job_count, bx, 1) != 2)
+      fail($sformatf("%s: block %0d,1 read %0d times, expected twice", what, bx, reads_of_block(job_count, bx, 1)));
+endtask
+
 task automatic run_core_reset();
   job_t        first;
   job_t        second;
   logic [31:0] value;
   logic        old_epoch;
-  watchdog_ns = 400000.0;
+  longint      stale_before;
+  watchdog_ns = 900000.0;
 
   // job cut short with bursts outstanding and one partly returned
   read_latency = 150;
@@ -362,9 +500,7 @@ task automatic run_core_reset();
   if (bursts.size() < 2)
     fail("core_reset set-up: fewer than two bursts outstanding");
   note($sformatf("rst_n asserted with %0d bursts outstanding, %0d rows out", bursts.size(), rows_of_job));
-  #0.13 rst_n = 1'b0;
-  job_running = 0;
-  expected_rows.delete();
+  enter_core_reset(0.13);
 
   // registers while the core is in reset
   repeat (4) @(posedge pclk);
@@ -384,14 +520,8 @@ task automatic run_core_reset();
   wait_clk(40);
 
   // release, and START from the first pclk cycle after it until accepted
-  @(posedge pclk);
-  #0.7 rst_n = 1'b1;
-  begin_job(second);
-  apb_transfer(1, REG_CTRL, 32'h1, 4'hF, 12);
-  if (apb_error)
-    fail("CTRL.START still refused twelve transfers after rst_n");
-  job_start_cycle = apb_complete_cycle;
-  note($sformatf("START accepted at attempt %0d after rst_n", apb_attempts));
+  leave_core_reset(0.7);
+  start_after_reset(second, "core_reset job after reset");
   finish_job("core_reset job after reset");
   if (epoch_expected === old_epoch)
     fail("read epoch did not change across rst_n");
@@ -399,10 +529,9 @@ task automatic run_core_reset();
   interleave_ids = 0;
 
   // rst_n between jobs starts nothing
-  #0.21 rst_n = 1'b0;
+  enter_core_reset(0.21);
   wait_clk(30);
-  @(posedge pclk);
-  #0.4 rst_n = 1'b1;
+  leave_core_reset(0.4);
   apb_transfer(0, REG_STATUS, 0, 0);
   if (apb_error || (apb_read_data & ~STATUS_CORE_RESET) != 0)
     fail($sformatf("STATUS %h in the first cycle after rst_n", apb_read_data));
@@ -410,23 +539,96 @@ task automatic run_core_reset();
   apb_expect(REG_STATUS, 0);
   apb_expect(REG_IRQ_STATUS, 0);
 
-  // rst_n during the start handshake cancels the start without an interrupt
-  for (int delay = 0; delay < 40; delay += 13) begin
-    first = rotated_job(BASE_A, 40, 30, 3, 2, 20.0, 1.0, 8'h33);
-    program_job(first);
+  // two resets with a burst held
+  two_resets_with_burst_held(0);
+  two_resets_with_burst_held(1);
+
+  // rst_n during the start handshake, swept over the crossing in steps of
+  // three core cycles and at several phases within a cycle
+  read_latency = 40;
+  first = rotated_job(BASE_A, 40, 30, 1, 1, 20.0, 1.0, 8'h33);
+  program_job(first);
+  for (int delay = 0; delay <= 90; delay += 3) begin
     begin_job(first);
     apb_write(REG_CTRL, 32'h1);
     wait_clk(delay);
-    #0.05 rst_n = 1'b0;
-    job_running = 0;
-    wait_clk(25);
-    expected_rows.delete();
-    #0.3 rst_n = 1'b1;
-    wait_quiet(200, "start handshake reset");
-    expect_no_activity(2000, $sformatf("after rst_n %0d cycles into START", delay));
+    enter_core_reset(0.05 + 0.09 * (delay % 7));
+    repeat (5) @(posedge pclk);
+    apb_expect(REG_STATUS, STATUS_CORE_RESET);
+    leave_core_reset(0.3);
+    wait_quiet(50, "start handshake reset");
+    expect_no_activity(600, $sformatf("after rst_n %0d cycles into START", delay));
     apb_expect(REG_STATUS, 0);
     apb_expect(REG_IRQ_STATUS, 0);
+    begin_job(first);
+    apb_write(REG_CTRL, 32'h1);
+    job_start_cycle = apb_complete_cycle;
+    finish_job($sformatf("core_reset job after rst_n %0d cycles into START", delay));
   end
+
+  // rst_n off a clk edge while an address waits for arready. In pass 0
+  // arready rises while the core is in reset, in pass 1 after the release.
+  for (int pass = 0; pass < 2; pass++) begin
+    read_latency      = 40;
+    arready_force_low = 1;
+    first = rotated_job(BASE_B, 30, 20, 3, 2, 14.0 + pass, 0.9, 8'h5A);
+    run_job(first);
+    while (m_axi_arvalid !== 1'b1)
+      @(posedge clk);
+    wait_clk(4 + pass);
+    stale_before = stale_accepted;
+    enter_core_reset(0.29 + 0.2 * pass);
+    wait_clk(20);
+    if (pass == 0)
+      arready_force_low = 0;
+
+    // job registers open once the APB side has seen the reset and BUSY fall
+    repeat (5) @(posedge pclk);
+    apb_expect(REG_STATUS, STATUS_CORE_RESET);
+    second = rotated_job(BASE_A, 40, 30, 2, 2, -8.0 + pass, 1.0, 8'h5B);
+    program_job(second);
+    if (pass == 0 && stale_accepted == stale_before)
+      fail("core_reset: the waiting address was not taken while the core was in reset");
+    leave_core_reset(0.45);
+    if (pass == 1) begin
+      wait_clk(60);
+      arready_force_low = 0;
+    end
+    start_after_reset(second, $sformatf("core_reset address held, pass %0d", pass));
+    finish_job($sformatf("core_reset address held, pass %0d", pass));
+    if (stale_accepted == stale_before)
+      fail("core_reset set-up: the address waiting at the reset was never taken");
+  end
+
+  // rst_n while rows stream out, at several phases of a row, and the same
+  // job again at once
+  read_latency = 20;
+  for (int n = 0; n < 4; n++) begin
+    first = rotated_job(BASE_B, 30, 20, 2, 1, 9.0 + n, 0.8, 8'h60 + 8'(n));
+    run_job(first);
+    while (rows_of_job < 3 + 4 * n)
+      @(posedge clk);
+    wait_clk(n);
+    enter_core_reset(0.17 + 0.1 * n);
+    wait_clk(3 + 5 * n);
+    leave_core_reset(0.6);
+    start_after_reset(first, $sformatf("core_reset in mid-row %0d", n));
+    finish_job($sformatf("core_reset in mid-row %0d", n));
+  end
+
+  // rst_n while eight tiles hold lines, then the eviction case, which needs
+  // every count back at zero
+  read_latency    = 40;
+  ready_force_low = 1;
+  first = eviction_job(2);
+  run_job(first);
+  wait_clk(3000);
+  enter_core_reset(0.33);
+  ready_force_low = 0;
+  wait_clk(40);
+  leave_core_reset(0.5);
+  wait_quiet(100, "core_reset with lines held");
+  run_eviction_job("core_reset eviction after rst_n with lines held");
 
   // a clean job afterwards
   second = rotated_job(BASE_B, 30, 20, 3, 3, 33.0, 0.7, 8'h44);
@@ -758,7 +960,7 @@ task automatic run_cache();
   int    planned;
   bit    used [longint];
   int    reads_a;
-  watchdog_ns = 400000.0;
+  watchdog_ns = 600000.0;
 
   // eight tiles outstanding with the stream stalled
   read_latency    = 40;
@@ -781,25 +983,25 @@ task automatic run_cache();
   // of set {1, 0} with blocks 0, 8, 16 and 24 of block row 1, and tile 6 ends
   // with block 32 of that row. With the stream stalled it waits for tile 0 to
   // retire, and then evicts block 0, which tile (0, 1) looks up next.
-  ready_force_low = 1;
-  job = make_job(BASE_B, 40, 8, 40, 7, 2, 8'hE1, ATTR);
-  job.h[0] = q16(2.33);
-  job.h[2] = q16(2.0);
-  job.h[4] = q16(0.5);
-  job.h[5] = q16(3.0);
+  job = eviction_job(2);
   plan_tile(job, 6, 0, tile);
   if (tile.bx1 != 32 || tile.by1 != 1)
     fail($sformatf("cache set-up: tile 6 ends at block %0d,%0d", tile.bx1, tile.by1));
   plan_tile(job, 0, 1, tile);
   if (tile.bx0 != 0 || tile.by0 != 1)
     fail($sformatf("cache set-up: tile (0,1) starts at block %0d,%0d", tile.bx0, tile.by0));
+  run_eviction_job("cache eviction then lookup");
+
+  // ABORT while eight tiles hold lines, then the same case again, which
+  // needs every count back at zero
+  ready_force_low = 1;
   run_job(job);
   wait_clk(3000);
+  apb_write(REG_CTRL, 32'h2);
+  wait_clk(200);
   ready_force_low = 0;
-  finish_job("cache eviction then lookup");
-  if (reads_of_block(job_count, 0, 1) != 2)
-    fail($sformatf("cache: block 0,1 read %0d times, expected twice (evicted by block 32,1)",
-                   reads_of_block(job_count, 0, 1)));
+  finish_aborted("cache ABORT with lines held");
+  run_eviction_job("cache eviction after ABORT with lines held");
 
   // a burst paused mid-way across the retirement of its tile and the job end
   read_latency = 30;
@@ -842,13 +1044,63 @@ task automatic run_cache();
   read_jitter   = 80;
   ready_percent = 60;
   rgap_percent  = 20;
-  job = make_job(BASE_B, 40, 8, 40, 7, 4, 8'hE2, ATTR);
-  job.h[0] = q16(2.33);
-  job.h[2] = q16(2.0);
-  job.h[4] = q16(0.5);
-  job.h[5] = q16(3.0);
+  job = eviction_job(4);
+  job.border = 8'hE2;
   run_job(job);
   finish_job("cache evictions");
+
+  // Three tile rows over one source band. Sets {0, 0} and {1, 0} take blocks
+  // 0, 8, 16, 24 and 32 of block rows 0 and 1 in every tile row, five blocks
+  // over four ways, and each lookup finds the other four referenced by the
+  // eight tiles outstanding. Every lookup of those blocks misses, so each is
+  // read once a tile row.
+  rgap_percent    = 0;
+  read_jitter     = 0;
+  read_latency    = 40;
+  ready_percent   = 100;
+  ready_force_low = 1;
+  job = eviction_job(3);
+  job.h[4] = 0;
+  job.h[5] = q16(6.0);
+  run_job(job);
+  wait_clk(3000);
+  ready_force_low = 0;
+  finish_job("cache five blocks a set, three tile rows");
+  for (int by = 0; by < 2; by++)
+    for (int bx = 0; bx <= 32; bx += 8)
+      if (reads_of_block(job_count, bx, by) != 3)
+        fail($sformatf("cache five blocks a set: block %0d,%0d read %0d times, expected three",
+                       bx, by, reads_of_block(job_count, bx, by)));
+
+  // Every output row samples one source band, so tile (tx, 1) needs exactly
+  // the blocks of tile (tx, 0). Its lookups hit lines that the tile above is
+  // releasing, and each box row holds more than four blocks of some sets.
+  rgap_percent = 0;
+  for (int n = 0; n < 4; n++) begin
+    read_latency  = 30 + 20 * n;
+    read_jitter   = 20;
+    ready_percent = 50 + 15 * n;
+    job = make_job(BASE_A, 48, 8, 48, 6 + n, 3, 8'hB0 + 8'(n), ATTR);
+    job.h[0] = q16(2.2 + 0.03 * n);
+    job.h[2] = q16(3.0 + n);
+    job.h[4] = 0;
+    job.h[5] = q16(12.5 + n);
+    run_job(job);
+    finish_job($sformatf("cache shared band, %0d tiles a row", 6 + n));
+  end
+
+  // 5x5-block boxes stepping over a 36x36-block plane give evictions in
+  // every set
+  read_latency  = 50;
+  read_jitter   = 30;
+  ready_percent = 70;
+  job = make_job(BASE_B, 36, 36, 36, 7, 7, 8'hC7, ATTR);
+  job.h[0] = q16(2.3);
+  job.h[2] = q16(4.0);
+  job.h[4] = q16(2.3);
+  job.h[5] = q16(4.0);
+  run_job(job);
+  finish_job("cache evictions in every set");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -928,4 +1180,5 @@ task automatic run_vectors();
   play_vector_file("tests/cases/job_rotate15.txt");
   play_vector_file("tests/cases/job_perspective.txt");
   play_vector_file("tests/cases/job_refused.txt");
+  play_vector_file("tests/cases/job_extrapolate.txt");
 endtask

@@ -66,8 +66,9 @@ always @(posedge clk) begin
   if (out_valid === 1'b1 && first_valid_cycle < 0)
     first_valid_cycle = clk_cycle;
 
-  // a row once offered holds until taken, unless rst_n has fallen since
-  if (out_holding && rst_n_sampled && rst_n === 1'b1) begin
+  // A row once offered holds until taken. Only the entry edge of a core
+  // reset may withdraw it.
+  if (out_holding && rst_n_low_edges != RESET_ENTRY_EDGE) begin
     if (out_valid !== 1'b1)
       fail($sformatf("out_valid withdrawn on tile %0d,%0d row %0d", out_held.tile_x, out_held.tile_y, out_held.row));
     else if (out_tile_x !== out_held.tile_x || out_tile_y !== out_held.tile_y || out_row !== out_held.row ||
@@ -80,11 +81,9 @@ always @(posedge clk) begin
   if (out_valid === 1'b1 && out_ready === 1'b1) begin
     if (verbose)
       note($sformatf("row taken: tile %0d,%0d row %0d", out_tile_x, out_tile_y, out_row));
-    if (!rst_n_sampled)
-      fail("row transferred while rst_n is low");
     check_row();
   end
-  out_holding       <= out_valid === 1'b1 && out_ready !== 1'b1 && rst_n_sampled;
+  out_holding       <= out_valid === 1'b1 && out_ready !== 1'b1;
   out_held.tile_x   <= out_tile_x;
   out_held.tile_y   <= out_tile_y;
   out_held.row      <= out_row;

@@ -159,8 +159,8 @@ or run that covers it.
        reference model no stepped tap of 2,810 served tiles under 300 random
        perspective homographies fell outside its box. Both tests fail when
        the padding is cut to the neighbour alone.
-     - Reference model tests ``test_box_cover.py``, testbench run
-       ``border``
+     - Reference model tests ``test_box_cover.py``, testbench runs
+       ``border`` and ``vectors``
    * - R2
      - Every bank was turned by 90 degrees to lie along the long axis. The
        process has one gate direction, so a turned macro cannot be made,
@@ -199,8 +199,10 @@ or run that covers it.
      - Two plain flops follow each reset synchronizer, so every internal
        reset asserts and releases on a clock edge and its tree is timed
        as an ordinary path (Specification, section 4.2).
-     - Testbench run ``core_reset`` (port stability around a reset between
-       edges), setup and hold of the reset trees in the sign-off run
+     - The bench's check that every port changes only on its clock edge,
+       in every run, with resets between edges in ``core_reset`` and
+       ``apb_reset``, and setup and hold of the reset trees in the
+       sign-off run
    * - R6
      - A core reset dropped ``m_axi_arvalid`` before ``m_axi_arready``,
        which AXI does not allow. A bridge that had begun the request would

@@ -2,19 +2,23 @@
 # Makefile             Build, test and sign-off of the dwp block
 # ============================================================================
 
-SIGNOFF  ?= signoff
-CONFIG   := signoff/dwp.toml
-PYTHON   ?= python3
+SIGNOFF      ?= signoff
+CONFIG       := signoff/dwp.toml
+PYTHON       ?= python3
+FLOW_VARIANT ?= base
+RESULTS      := build/flow/results/asap7/dwp/$(FLOW_VARIANT)
+
+export FLOW_VARIANT
 
 .PHONY: check model-test bench mutants coverage design early model \
-        synth floorplan place groute floorplan-check own-checks \
-        selftest signoff clean
+        synth floorplan place groute cts route final views floorplan-check \
+        own-checks selftest signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: model-test bench mutants place floorplan-check early
+check: model-test bench coverage mutants place floorplan-check early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -42,25 +46,35 @@ model:
 # Physical flow
 # ----------------------------------------------------------------------------
 
-synth floorplan place groute:
+synth floorplan place groute cts route final views:
 	$(MAKE) -C flow $@
 
 floorplan-check: place
 	$(MAKE) -C flow check
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/dwp/base/3_place.odb
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Own checks of targets that signoff does not measure
 # ----------------------------------------------------------------------------
 
-PLACED := build/flow/results/asap7/dwp/base/3_place.odb
+FINAL       := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/dwp
 
-own-checks: place
-	$(PYTHON) scripts/check_reset_x.py
-	$(PYTHON) scripts/check_cells.py $(PLACED)
-	$(PYTHON) scripts/check_scan.py $(PLACED)
+# Every check runs, and the target fails if any of them failed. The scan and
+# clock checks read the final netlist and parasitics that signoff writes.
+own-checks:
+	@status=0; \
+	$(PYTHON) scripts/check_reset_x.py || status=1; \
+	$(PYTHON) scripts/check_cells.py $(FINAL) || status=1; \
+	$(PYTHON) scripts/check_layout.py $(FINAL) --synth $(RESULTS)/1_synth.odb || status=1; \
+	$(PYTHON) scripts/check_clock_tree.py $(FINAL) \
+	  --spef slow=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --spef fast=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	$(PYTHON) scripts/check_scan.py $(SIGNOFF_OUT)/layout/final.v || status=1; \
+	[ $$status -eq 0 ] && echo "PASS: own checks" || echo "FAIL: own checks"; \
+	exit $$status
 
 selftest:
 	scripts/selftest_checks.sh
@@ -69,8 +83,13 @@ selftest:
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/dwp
+# signoff exits 0 on SIGNOFF OPEN, where every failure is on signoff/pending.
+signoff: selftest final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -C flow check || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/checks

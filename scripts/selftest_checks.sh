@@ -6,10 +6,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/checks/selftest
+build=${CHECK_BUILD:-build/checks}/selftest
 rm -rf "$build"
 mkdir -p "$build"
 failures=0
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # A case passes only if the check fails and names the expected fault
 expect_failure() {
@@ -25,6 +26,18 @@ expect_failure() {
   else
     echo "ok   $name: $(grep -m 1 -e "$pattern" "$build/$name.log")"
   fi
+}
+
+# The same log must also name each further fault
+expect_also() {
+  local name=$1
+  shift
+  for pattern in "$@"; do
+    if ! grep -q -e "$pattern" "$build/$name.log"; then
+      echo "FAIL $name: '$pattern' was not reported"
+      failures=$((failures + 1))
+    fi
+  done
 }
 
 # ----------------------------------------------------------------------------
@@ -46,8 +59,7 @@ fi
 # ----------------------------------------------------------------------------
 expect_failure cells_limits "SLVT share .* is over" \
   python3 scripts/check_cells.py tests/cases/cells/dwp_cells_over.v
-grep -q "hold buffers take .* not under" "$build/cells_limits.log" \
-  || { echo "FAIL cells_limits: the hold-buffer limit was not reported"; failures=$((failures + 1)); }
+expect_also cells_limits "hold buffers take .* not under"
 expect_failure cells_empty "no standard cells found" \
   python3 scripts/check_cells.py tests/cases/cells/dwp_cells_empty.v
 expect_failure cells_missing "cannot read" \
@@ -72,6 +84,47 @@ for changed in dwp_scan_cut.v dwp_scan_clock.v; do
     failures=$((failures + 1))
   fi
 done
+
+# ----------------------------------------------------------------------------
+# Layout check: a database with each layout fault, and no database
+# ----------------------------------------------------------------------------
+layout_case=$build/layout_faults.odb
+if CASE_OUTPUT=$layout_case openroad -no_splash -exit tests/cases/layout/make_layout_case.tcl \
+     > "$build/layout_case.log" 2>&1 && [ -f "$layout_case" ]; then
+  expect_failure layout_faults "macro u_tag_turned is R90" \
+    python3 scripts/check_layout.py "$layout_case" --synth "$layout_case"
+  expect_also layout_faults \
+    "starting utilization .* is not 48" \
+    "ports off their edge: m_axi_arvalid on south, not north" \
+    "signal nets have wires or vias above M7 (first scan_enable)" \
+    "signal nets have M1 wires away from their own pins (first u_core.enable)" \
+    "supply VDD has no wire on M8 or M9" \
+    "supply port VSS has pins on M5"
+else
+  echo "FAIL layout_faults: the case could not be built (see $build/layout_case.log)"
+  failures=$((failures + 1))
+fi
+expect_failure layout_missing "cannot read" \
+  python3 scripts/check_layout.py "$build/no_such_design.odb"
+
+# ----------------------------------------------------------------------------
+# Clock tree check: no tree, and one register behind a delay line
+# ----------------------------------------------------------------------------
+for stage in place delayed; do
+  if ! CASE_STAGE=$stage CASE_OUTPUT=$build/clock_$stage.odb \
+       openroad -no_splash -exit tests/cases/clock_tree/make_clock_case.tcl \
+       > "$build/clock_case_$stage.log" 2>&1 || [ ! -f "$build/clock_$stage.odb" ]; then
+    echo "FAIL clock_$stage: the case could not be built (see $build/clock_case_$stage.log)"
+    failures=$((failures + 1))
+  fi
+done
+expect_failure clock_no_tree "clk sinks hang on the clock port's own net" \
+  python3 scripts/check_clock_tree.py "$build/clock_place.odb" --build "$build/clock_no_tree"
+expect_failure clock_delayed "slow: clk skew .* is over 47.2 ps" \
+  python3 scripts/check_clock_tree.py "$build/clock_delayed.odb" --build "$build/clock_delayed"
+expect_also clock_delayed \
+  "slow: clk insertion delay .* at axi_valid_reg/CLK is over 377.2 ps" \
+  "AXI4 port sink axi_valid_reg/CLK lies +[0-9.]* ps from the mean clk arrival"
 
 echo "$([ $failures -eq 0 ] && echo PASS || echo FAIL): check self-tests, $failures failures"
 [ $failures -eq 0 ]

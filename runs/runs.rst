@@ -85,3 +85,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 89,485 cells
      - ``place_rtl4.rst``
+   * - rtl5, upright banks, second RTL fixes
+     - placement
+     - -139.0
+     - -2,412
+     - -9.4
+     - -
+     - -
+     - 85,310 cells
+     - ``place_rtl5.rst``

@@ -88,6 +88,10 @@ module dwp_axi_read (
   logic         multiply_load;
   logic [18:0]  multiply_product;
   logic [33:0]  multiply_base;
+  logic         multiply_base_carry;
+  logic [9:0]   base_low;
+  logic [33:0]  address_sum;
+  logic [33:0]  address_carry;
   logic [7:0]   multiply_line;
   logic         multiply_merge;
   logic         multiply_close;
@@ -220,7 +224,9 @@ module dwp_axi_read (
   // Address pipeline
   // ==========================================================================
 
-  // queue head, then by * stride beside base + bx, then their sum
+  // queue head, then by * stride beside base + bx, then their sum. The
+  // carry of base + bx out of bit 8 is added in the last stage with the
+  // product, so the middle stage adds only nine bits.
   assign pick_load = !pick_valid | multiply_load;
   assign multiply_load = !multiply_valid | address_load;
   assign address_load = !address_valid | builder_accept;
@@ -251,6 +257,7 @@ module dwp_axi_read (
       multiply_valid <= 1'b0;
       multiply_product <= 19'd0;
       multiply_base <= 34'd0;
+      multiply_base_carry <= 1'b0;
       multiply_line <= 8'd0;
       multiply_merge <= 1'b0;
       multiply_close <= 1'b0;
@@ -259,13 +266,20 @@ module dwp_axi_read (
     else if (multiply_load) begin
       multiply_valid <= pick_valid;
       multiply_product <= pick_by * cfg_src_stride;
-      multiply_base <= cfg_src_base + 34'(pick_bx);
+      multiply_base <= {cfg_src_base[33:9], base_low[8:0]};
+      multiply_base_carry <= base_low[9];
       multiply_line <= pick_line;
       multiply_merge <= pick_merge;
       multiply_close <= pick_close;
       multiply_block <= pick_block;
     end
   end
+
+  assign base_low = {1'b0, cfg_src_base[8:0]} + {1'b0, pick_bx};
+
+  // base, product and carry, reduced to a pair before the add
+  assign address_sum = multiply_base ^ 34'(multiply_product) ^ {24'd0, multiply_base_carry, 9'd0};
+  assign address_carry = {(multiply_base[32:0] & 33'(multiply_product)) | (multiply_base[32:0] & {23'd0, multiply_base_carry, 9'd0}) | (33'(multiply_product) & {23'd0, multiply_base_carry, 9'd0}), 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear || job_abort) begin
@@ -278,7 +292,7 @@ module dwp_axi_read (
     end
     else if (address_load) begin
       address_valid <= multiply_valid;
-      address_block_address <= multiply_base + 34'(multiply_product);
+      address_block_address <= address_sum + address_carry;
       address_line <= multiply_line;
       address_merge <= multiply_merge;
       address_close <= multiply_close;

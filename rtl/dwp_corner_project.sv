@@ -346,9 +346,21 @@ module dwp_corner_project (
   // Product and accumulator
   // --------------------------------------------------------------------------
 
-  // The product is registered every busy cycle and used in the next.
-  logic signed [36:0] product;
-  logic               product_clk;
+  // The product is registered every busy cycle as a carry-save pair and
+  // resolved in the next, together with the addend.
+  logic [11:0][36:0] product_terms;
+  logic [73:0]       product_pair;
+  logic [36:0]       product_sum;
+  logic [36:0]       product_carry;
+  logic              product_clk;
+
+  always_comb begin
+    for (int j = 0; j < 12; j++) begin
+      product_terms[j] = ({{12{operand[24]}}, operand} & {37{multiplier[j]}}) << j;
+    end
+  end
+
+  assign product_pair = carry_save(product_terms);
 
   dwp_clock_gate u_product_gate (
     .clk         (clk),
@@ -358,7 +370,8 @@ module dwp_corner_project (
   );
 
   always_ff @(posedge product_clk) begin
-    product <= 37'(operand * $signed({1'b0, multiplier}));
+    product_sum <= product_pair[36:0];
+    product_carry <= product_pair[73:37];
   end
 
   // The total is (P + addend) >> 11, the low bits serving only as carries.
@@ -370,6 +383,9 @@ module dwp_corner_project (
   // Phases 0 and 2: X or Y = (partial + s r[23:12]) >> 15.
   logic signed [24:0] partial;
   logic signed [36:0] addend;
+  logic [36:0]        merged_sum;
+  logic [36:0]        merged_carry;
+  logic [36:0]        resolved;
 
   always_comb begin
     if (phase[5]) begin
@@ -383,7 +399,10 @@ module dwp_corner_project (
     end
   end
 
-  assign total = 26'((product + addend) >>> 11);
+  assign merged_sum = product_sum ^ product_carry ^ addend;
+  assign merged_carry = ((product_sum & product_carry) | (product_sum & addend) | (product_carry & addend)) << 1;
+  assign resolved = merged_sum + merged_carry;
+  assign total = 26'($signed(resolved) >>> 11);
   assign delta = ~total[16:1];
 
   logic reciprocal_clk;
@@ -421,5 +440,36 @@ module dwp_corner_project (
   assign result_y = phase[3];
   assign result_corner = {round[4] | round[5], round[3] | round[5]};
   assign result_value = partial[20:0];
+
+  // --------------------------------------------------------------------------
+  // Carry-save reduction
+  // --------------------------------------------------------------------------
+
+  // Twelve sign-extended rows reduce to a sum and a carry, modulo 2^37.
+  function automatic logic [73:0] carry_save(input logic [11:0][36:0] terms);
+    logic [11:0][36:0] rows;
+    logic [11:0][36:0] reduced;
+    int size;
+    int kept;
+    rows = terms;
+    size = 12;
+    while (size > 2) begin
+      kept = 0;
+      reduced = '0;
+      for (int i = 0; i < 12; i++) begin
+        if (i % 3 == 0 && i + 2 < size) begin
+          reduced[kept] = rows[i] ^ rows[i+1] ^ rows[i+2];
+          reduced[kept+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+          kept = kept + 2;
+        end else if (i >= size - size % 3 && i < size) begin
+          reduced[kept] = rows[i];
+          kept = kept + 1;
+        end
+      end
+      rows = reduced;
+      size = kept;
+    end
+    return {rows[1], rows[0]};
+  endfunction
 
 endmodule

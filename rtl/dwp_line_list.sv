@@ -107,6 +107,9 @@ module dwp_line_list (
   logic          walk_finish;
   logic          walk_done;
   logic          walk_start;
+  logic [2:0]    copy_slot;
+  logic [63:0]   copy_valid;
+  logic [127:0]  copy_way;
 
   // ==========================================================================
   // Descriptors
@@ -296,11 +299,31 @@ module dwp_line_list (
   // flops alone. A finished walk frees its slot and clears its entries one
   // cycle later (walk_done), which keeps the entry choice off the 512 valid
   // flops. No walk starts in that cycle.
+  //
+  // The walk reads a copy of its slot's entries, taken one cycle earlier,
+  // so the position registers steer a 64-entry mux and not the whole list.
+  // An entry written in the last cycle is seen one cycle late, which only
+  // delays the walk. The copy follows the slot that the next cycle walks,
+  // so it never holds the entries of a slot just cleared.
   assign walk_slot = free_count[2:0];
   assign walk_start = !walk_active & !walk_done & retire_request[walk_slot];
   assign walk_set = {walk_row, walk_column};
-  assign walk_entry_valid = entry_valid[{walk_slot, walk_set}];
-  assign walk_entry_way = entry_way[2 * {walk_slot, walk_set} +: 2];
+  assign walk_entry_valid = copy_valid[walk_set];
+  assign walk_entry_way = copy_way[2 * walk_set +: 2];
+  assign copy_slot = walk_slot + 3'(walk_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_clear) begin
+      copy_valid <= 64'd0;
+    end
+    else begin
+      copy_valid <= entry_valid[64 * copy_slot +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_way <= entry_way[128 * copy_slot +: 128];
+  end
   assign walk_emit = walk_active & !walk_skip & walk_entry_valid;
   assign walk_row_end = (walk_column == walk_column_last);
   assign walk_finish = walk_active & (walk_skip | (walk_emit & walk_row_end & (walk_row == walk_row_last)));

@@ -29,7 +29,7 @@ module dwp_project #(
   // Stage k holds the result of stage k - 1 when advance is high. Its data
   // registers load only with valid data, through a clock gate, and carry no
   // reset, because nothing reads them while the stage valid is low.
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   logic [STAGES:0] stage_valid;
   logic [STAGES:1] stage_clk;
@@ -265,11 +265,13 @@ module dwp_project #(
   end
 
   // --------------------------------------------------------------------------
-  // Stages 7 and 8: coordinates (s * r + 2^26) >> 27
+  // Stages 7 to 9: coordinates (s * r + 2^26) >> 27
   // --------------------------------------------------------------------------
 
   // Stage 7 reduces each 24x24 product, with 2^26 added to round to the
-  // nearest 1/32 pixel, to a carry-save pair, and stage 8 adds the pair.
+  // nearest 1/32 pixel, to a carry-save pair. The low 27 bits of the pair
+  // give only a carry, which stage 8 resolves, and stage 9 adds the upper
+  // 21 bits with it.
   localparam logic [47:0] HALF_STEP = 48'd67108864;
 
   logic [24:0][47:0] x_terms;
@@ -307,17 +309,43 @@ module dwp_project #(
     stage7_y_carry <= y_pair[95:48];
   end
 
+  logic [47:0] x_low;
+  logic [47:0] y_low;
+
+  assign x_low = prefix_sum(48'(stage7_x_sum[26:0]), 48'(stage7_x_carry[26:0]), 1'b0);
+  assign y_low = prefix_sum(48'(stage7_y_sum[26:0]), 48'(stage7_y_carry[26:0]), 1'b0);
+
+  logic [TAG_WIDTH-1:0] stage8_tag;
+  logic                 stage8_positive;
+  logic                 stage8_x_low_carry;
+  logic                 stage8_y_low_carry;
+  logic [20:0]          stage8_x_sum;
+  logic [20:0]          stage8_x_carry;
+  logic [20:0]          stage8_y_sum;
+  logic [20:0]          stage8_y_carry;
+
+  always_ff @(posedge stage_clk[8]) begin
+    stage8_tag <= stage7_tag;
+    stage8_positive <= stage7_positive;
+    stage8_x_low_carry <= x_low[27];
+    stage8_y_low_carry <= y_low[27];
+    stage8_x_sum <= stage7_x_sum[47:27];
+    stage8_x_carry <= stage7_x_carry[47:27];
+    stage8_y_sum <= stage7_y_sum[47:27];
+    stage8_y_carry <= stage7_y_carry[47:27];
+  end
+
   logic [47:0] x_coordinate;
   logic [47:0] y_coordinate;
 
-  assign x_coordinate = prefix_sum(stage7_x_sum, stage7_x_carry, 1'b0);
-  assign y_coordinate = prefix_sum(stage7_y_sum, stage7_y_carry, 1'b0);
+  assign x_coordinate = prefix_sum(48'(stage8_x_sum), 48'(stage8_x_carry), stage8_x_low_carry);
+  assign y_coordinate = prefix_sum(48'(stage8_y_sum), 48'(stage8_y_carry), stage8_y_low_carry);
 
-  always_ff @(posedge stage_clk[8]) begin
-    out_tag <= stage7_tag;
-    out_w_positive <= stage7_positive;
-    out_x32 <= x_coordinate[47:27];
-    out_y32 <= y_coordinate[47:27];
+  always_ff @(posedge stage_clk[9]) begin
+    out_tag <= stage8_tag;
+    out_w_positive <= stage8_positive;
+    out_x32 <= x_coordinate[20:0];
+    out_y32 <= y_coordinate[20:0];
   end
 
   // --------------------------------------------------------------------------

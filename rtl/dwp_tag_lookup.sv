@@ -91,7 +91,6 @@ module dwp_tag_lookup (
   logic         same_block_23;
 
   // flags of the set entering stage 3
-  logic [5:0]   flag_set;
   logic [7:0]   flag_line [4];
   logic [3:0]   flag_increment;
   logic [3:0]   flag_allocate;
@@ -101,6 +100,13 @@ module dwp_tag_lookup (
   logic [3:0]   flag_zero;
   logic [3:0]   flag_valid;
   logic [3:0]   flag_free;
+  logic [3:0]   s3_line_filling;
+  logic [7:0]   held_line [4];
+  logic [3:0]   held_decrement;
+  logic [3:0]   held_done;
+  logic [3:0]   held_filling;
+  logic [3:0]   held_zero;
+  logic [3:0]   held_free;
 
   // tag arrays
   logic         lookup_accept;
@@ -226,11 +232,12 @@ module dwp_tag_lookup (
 
   // The flags of the set that stage 3 will hold next cycle are formed from
   // the line state and this cycle's updates, so stage 3 starts from flops.
-  assign flag_set = hold ? s3_set : s2_set;
-
+  // Both candidate sets are looked up from flops, and hold only picks one
+  // at the end, which keeps the line state muxes out of the lookup loop. A
+  // held stage 3 takes no count, so its flags see only retires and fills.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      flag_line[way] = {flag_set, 2'(way)};
+      flag_line[way] = {s2_set, 2'(way)};
       flag_increment[way] = s3_go & same_set_23 & (s3_way == 2'(way));
       flag_allocate[way] = flag_increment[way] & !s3_hit;
       flag_decrement[way] = retire_valid & (retire_line == flag_line[way]);
@@ -239,6 +246,17 @@ module dwp_tag_lookup (
       flag_zero[way] = !flag_increment[way] & (line_zero[flag_line[way]] | (line_one[flag_line[way]] & flag_decrement[way]));
       flag_valid[way] = line_valid[flag_line[way]] | flag_allocate[way];
       flag_free[way] = flag_zero[way] & !flag_filling[way];
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      held_line[way] = {s3_set, 2'(way)};
+      held_decrement[way] = retire_valid & (retire_line == held_line[way]);
+      held_done[way] = fill_done_valid & (fill_done_line == held_line[way]);
+      held_filling[way] = s3_line_filling[way] & !held_done[way];
+      held_zero[way] = line_zero[held_line[way]] | (line_one[held_line[way]] & held_decrement[way]);
+      held_free[way] = held_zero[way] & !held_filling[way];
     end
   end
 
@@ -291,10 +309,16 @@ module dwp_tag_lookup (
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
       s3_line_valid <= 4'd0;
+      s3_line_filling <= 4'd0;
       s3_line_free <= 4'd0;
+    end
+    else if (hold) begin
+      s3_line_filling <= held_filling;
+      s3_line_free <= held_free;
     end
     else begin
       s3_line_valid <= flag_valid;
+      s3_line_filling <= flag_filling;
       s3_line_free <= flag_free;
     end
   end

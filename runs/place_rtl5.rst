@@ -51,3 +51,30 @@ until timing repair after the clock tree. The hold misses are the data
 banks' write data pins (58 ps required), which the repair after the tree
 buffers. Synthesis and placement took 22 minutes on 6 threads. The worst
 setup class is the RTL's and was the next fix.
+
+Clock tree
+==========
+
+The tree of run rtl5 was built by the flow's clock stage (BUFx12 buffers,
+clusters of 24 sinks within 30 um, clock wires modelled on M5, the SRAM
+clock pins taken off before the tree and hung on the nearest register
+leaf after it) on 6 threads in 24 minutes. Timing repair after the tree
+gave, with parasitics estimated from placement::
+
+    before repair   worst slack max -213.1   worst slack min -104.7
+    after repair    worst slack max  -39.3   worst slack min    4.7
+    tns max -916.7
+    [INFO RSZ-0032] Inserted 9188 hold buffers.
+
+``scripts/check_clock_tree.py`` on the tree, at SS with placement
+parasitics, printed::
+
+    slow  clk   sinks  13646 (8 macro)   insertion 449.9 to 590.0 ps, mean 537.0   skew 140.1 ps (limit 47.2)
+    slow  AXI4     191 port sinks on clk,  -18.5 to +30.4 ps from the mean, spread 48.9 ps (limit 47.2 from the mean)
+    slow  stream   153 port sinks on clk,  -15.0 to +32.6 ps from the mean, spread 47.5 ps (limit 47.2 from the mean)
+    FAIL slow: clk skew 140.1 ps is over 47.2 ps (u_patch_rf.g_slot[1].data[197]_reg/CLK 449.9 to u_patch_rf.g_slot[1].data[447]_reg/CLK 590.0)
+
+The port registers lie within the budget from the mean, but the global
+skew of 140 ps, between registers of one register file slot behind its
+clock gates, is three times the project's budget and is the cause of most
+of the 9,188 hold buffers. The tree is the next physical fix.

@@ -94,3 +94,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 85,310 cells
      - ``place_rtl5.rst``
+   * - rtl6, third RTL fixes
+     - placement
+     - -23.1
+     - -318
+     - -12.8
+     - -
+     - -
+     - 88,492 cells
+     - ``place_rtl6.rst``

@@ -1,0 +1,58 @@
+.. ============================================================================
+.. place_rtl6.rst       Placement after the third RTL fixes
+.. ============================================================================
+
+==========================================
+Run rtl6: placement within 5% of the period
+==========================================
+
+Run rtl6 placed the RTL of commit 75f94ab, which took the five failing
+classes of run rtl5 off the RTL (the projection's carry resolve over two
+stages, the line list walk through a per-slot copy, the planner's product
+kept in carry-save form, the lookup loop's line state read from flops for
+both candidate sets, and the read address's base added a stage earlier).
+The floorplan was the flow's second upright-bank arrangement (the east bank
+pair flush with the east edge, the register file, coordinate unit, lanes and
+output row in the channel between the pairs), taken from the work tree, on
+4 threads. The outline was unchanged. The functional placement check gave::
+
+    worst slack max -23.1
+    worst slack min -12.8
+    tns max -317.8
+    Failing setup endpoints at slow by class: 39
+    SLVT share: 0 of 88492 cells (0.0%)
+    Placement checks passed in mode func.
+
+The shift check passed with no failing setup endpoint (worst slack 738.0).
+The following table gives the classes that still fail at SS.
+
+==========================  =========  ========  ==============================================
+Class                       Endpoints  Worst ps  Worst path
+==========================  =========  ========  ==============================================
+top to u_span_seq           12         -23.1     ``beat_index`` into the span targets' ``same`` flags
+u_coord                     23         -15.6     ``choose_anchor`` into the tile origin sums
+u_span_seq to top           1          -10.4     ``needed`` into ``query_set``
+u_line_list                 3          -8.6      ``walk_column`` into ``walk_row``
+==========================  =========  ========  ==============================================
+
+The worst setup slack is within 2.5% of the period, inside the trial
+netlist's target of about 5% (-47 ps). No cell is SLVT yet, because
+placement repairs only design rules; the repair after the clock tree
+swaps Vt on the failing paths. The hold misses are again the data banks'
+write data pins.
+
+The following table compares the placements.
+
+=====================  ==============  ==============  ==============
+Figure                 rtl4            rtl5            rtl6
+=====================  ==============  ==============  ==============
+Placed cells           89,485          85,310          88,492
+Worst setup, SS        -307.9 ps       -139.0 ps       -23.1 ps
+Total negative, SS     -               -2,412 ps       -318 ps
+Failing endpoints      about 3,100     48              39
+Worst hold, FF         -4.3 ps         -9.4 ps         -12.8 ps
+SLVT share             1.1%            0.6%            0.0%
+=====================  ==============  ==============  ==============
+
+The run went through placement only. Its floorplan differs from that of
+run rtl5, so the gain is not the RTL's alone.

@@ -21,7 +21,10 @@ set data_inputs [get_ports -filter "direction == input" {m_axi_* out_* apb_* rst
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 
-set_load 10 [get_ports *]
+# Supply ports are left out, because a load on one stops OpenSTA once its
+# timing graph is built.
+set signal_ports [concat [get_ports -filter "direction == input"] [get_ports -filter "direction == output"]]
+set_load 10 $signal_ports
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -12,11 +12,13 @@ Conesus-DWP Physical Design
 ``dwp`` is one flat ASAP7 block with eight SRAM macros, implemented with
 OpenROAD-flow-scripts from ``flow/Makefile``. The core is a 5:1 rectangle
 between the NoC strip to the north and the vision accelerator to the south.
-The four data banks are turned to lie along the long axis and form a 2x2
-group at the middle of the north edge, with their pins facing south toward
-the patch register file. The four tag arrays stand in a column west of the
-banks. AXI4 pins are on the north edge, the tile stream on the south edge,
-and APB, the interrupt, clocks, resets and scan on the west short edge.
+The four data banks stand upright across the core in two mirrored pairs,
+with every bank's pins facing the channel between the pairs. The channel
+holds the units that the banks feed, from the fill path and the patch
+register file to the output row, and the control units lie west of the bank
+group. The four tag arrays stand in a column against the west pair. AXI4 pins are on the north edge, the tile
+stream on the south edge, and APB, the interrupt, clocks, resets and scan
+on the west short edge.
 
 Signals are routed on M2 to M7, and M8 and M9 carry a supply mesh with the
 block's supply pins. Setup is judged at SS (0.63 V, 100 C) and hold at FF,
@@ -33,24 +35,24 @@ an SRAM arc is an estimate.
 The core is sized for 48% starting utilization: the synthesized cells, with
 every plain flop counted as its scan twin (SDFHx1, 0.3645 um2), and the
 macros, over the core area. The following table gives the terms for the
-plan's estimate and for the synthesis of run ``rtl2`` (section 9).
+plan's estimate and for the synthesis of run ``rtl4`` (section 9).
 
 ==================================  ==============  ==============
-Term                                Plan (um2)      rtl2 (um2)
+Term                                Plan (um2)      rtl4 (um2)
 ==================================  ==============  ==============
 Data banks, 4 x 16.72 x 84.0        5,617.9         5,617.9
 Tag arrays, 4 x 14.63 x 6.0         351.1           351.1
-Cells with scan flops               8,700           14,653
-Total                               14,669          20,622
-Core at 48%                         30,560          42,963
+Cells with scan flops               8,700           12,731
+Total                               14,669          18,700
+Core at 48%                         30,560          38,958
 ==================================  ==============  ==============
 
 The plan's estimate counts 57,000 cells, 11,300 of them flops, with logic at
-0.10 um2 a cell. Synthesis of ``rtl2`` gave 106,977 cells, 14,722 of them
-flops. A 5:1 core of 42,963 um2 is 92.7 by 463.5 um. Rounded to whole rows
-(0.27 um) and sites (0.054 um), the core is 343 rows by 8,583 sites, 92.61
-by 463.482 um (42,923 um2, 48.0%). The die adds 2.16 um (8 rows) on every
-side and is 467.802 by 96.93 um. ``CORE_AREA`` and ``DIE_AREA`` in
+0.10 um2 a cell. Synthesis of ``rtl4`` gave 90,483 cells, 13,798 of them
+flops. A 5:1 core of 38,958 um2 is 88.3 by 441.4 um. Rounded to whole rows
+(0.27 um) and sites (0.054 um), the core is 327 rows by 8,172 sites, 88.29
+by 441.288 um (38,961 um2, 48.0%). The die adds 2.16 um (8 rows) on every
+side and is 445.608 by 92.61 um. ``CORE_AREA`` and ``DIE_AREA`` in
 ``flow/config.mk`` hold these figures. They follow each synthesis of a
 changed RTL until the outline is frozen with the RTL.
 
@@ -60,44 +62,89 @@ changed RTL until the outline is frozen with the RTL.
 3.1 Macros
 ----------
 
-A data bank is 84.0 um tall, which the plan's 78 um core cannot hold upright,
-so every bank is turned R90. That puts its M4 pins on its south edge, facing
-the patch register file directly south of the group. The macros are found by
+ASAP7 is a FinFET kit with one gate direction, so a macro may be mirrored
+or flipped (R0, R180, MX, MY) but never turned by a quarter. A data bank is
+16.72 x 84.0 um, with all 267 signal pins on one long edge, on M4, and M4
+supply rails across its width. In the 88.29 um core it therefore stands
+upright and spans all but 4.29 um of the height. The macros are found by
 master name and placed by ``flow/macros.tcl``. The stock macro placer is not
-run, because it rejects a bank taller than the core. The following table
-gives the placement.
+run, because with its halo a bank does not fit the core (MPL-0006). The
+following table gives the placement.
 
-==============  ===============  =====  ==========================================
-Macros          Master           Turn   Place
-==============  ===============  =====  ==========================================
-Upper banks     fakeram_256x128  R90    flush with the north core edge, centred,
-                                        shifted east by 0.144 um
-Lower banks     fakeram_256x128  R90    1.08 um below the upper row
-Tag arrays      fakeram7_64x28   R0     one column 2.16 um west of the banks,
-                                        flush with the north edge, 1.08 um apart
-==============  ===============  =====  ==========================================
+==============  ===============  ======  ==========================================
+Macros          Master           Orient  Place
+==============  ===============  ======  ==========================================
+West pair       fakeram_256x128  MY      pins east, flush with the south edge
+East pair       fakeram_256x128  R0      pins west, flush with the south and
+                                         east edges
+Tag arrays      fakeram7_64x28   R0      one column against the west pair, pins
+                                         west, flush with the north edge
+==============  ===============  ======  ==========================================
 
-The turned pins are 0.024 um squares on M4, 0.288 um apart along the south
-edge, and each is meant to be reached by a via from M5. Every bank is placed
-so that its pins lie on M5 tracks, and the upper row is shifted by half a pin
-pitch (three M5 tracks) so that its M5 wires pass between the lower row's
-pins, over the lower banks, whose obstructions stop at M4. The tag arrays
-keep their pins on the west edge, on M4 tracks, facing the tag lookup.
+The data flow sets the order along the long axis. The fill path writes the
+same gathered block into all four banks, and a block read takes 128 bits
+from each bank into the span sequencer's write path and the patch register
+file. Both transfers use every pin of every bank, so all four banks face one
+channel, which holds the fill path, the write path and the register file.
+Only two banks can face a channel directly, so each side has a pair: the
+inner bank faces the channel, and the outer bank faces the back of the inner
+one across a 4.32 um routing gap. The outer bank's nets climb to M6 in the
+gap and cross the inner bank, whose obstructions stop at M4. Over a bank M6
+is the only horizontal layer, so the east pair stands flush with the east
+edge, and no other net crosses it. The coordinate unit, the lanes and the
+output row share the channel with the register file, over the stream pins,
+since the coordinate unit feeds the span sequencer every cycle and the lanes
+take the file's taps. The tag arrays, the tag lookup, the line list, the
+planner and the read master lie west of the group, under the AXI4 address
+pins, with APB and job control at the west end. Run ``upright1`` placed the
+coordinate unit, the lanes and the output row east of the group, and global
+route overflowed over the east pair (section 9).
 
-Note that the router finds no access point on these pins (section 9.4), so
-the turned banks cannot be connected as placed.
+3.2 Sizes
+---------
 
-3.2 Keep-outs
+The following table gives the sizes that ``flow/macros.tcl`` derives for the
+present RTL.
+
+==============================  ===========  ================================================
+Size                            Value        Derivation
+==============================  ===========  ================================================
+Bank origin, y                  2.16 um      flush with the core's south edge, 8 rows and
+                                             45 M4 tracks from the die edge, so every pin
+                                             (0.288 um pitch) is on an M4 track
+Band above the banks            4.29 um      88.29 - 84.0, under 14 um, so blocked
+Routing gap in a pair           4.32 um      90 M5 tracks for the outer bank's 267 pins
+M6 tracks over a bank           1,312        84.0 um at 0.064 um
+M6 tracks left over a bank      about 1,170  the core grid's M6 straps take 0.576 um in 5.4
+Nets crossing an inner bank     267          23% of the M6 tracks left, east pair
+Free width                      350.1 um     441.288 less 4 banks, 2 gaps, the tag column
+                                             (14.63) and its 1.08 um gap
+West region                     167.5 um     free width x 6,095 / 12,745 um2
+Channel                         182.6 um     the rest, east pair flush with the east edge
+==============================  ===========  ================================================
+
+The west region gets the free width in proportion to the cell area of its
+units, and the channel the rest. Flat synthesis names only the registers
+after their unit, so every other cell is counted with the nearest register
+or macro that it feeds, found by a search backward from the register inputs.
+The channel holds ``u_patch_rf``, ``u_span_seq``, ``u_fill``, ``u_banks``,
+``u_coord``, the lanes and ``u_out_row`` (6,650 um2), and the west region the
+rest (6,095 um2). The local utilization is then about 41% in each region,
+before the tree and repair.
+
+3.3 Keep-outs
 -------------
 
 Rows are cut 1 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). A
 channel narrower than 14 um between a macro and another macro or the core
 edge gets a hard placement blockage and loses its rows, because such short
-rows get no tap and their cells could not be repaired. The rows are cut at
-the blockage before the taps are inserted, so that no endcap lands inside
-it. The channels are found by searching outward from each side of each
-macro. The area south of the banks stays open, since the SRAM inputs need
-room for hold buffers.
+rows get no tap and their cells could not be repaired. The channels are found
+by searching outward from each side of each macro: the band above each bank,
+the routing gap in each pair, the gaps between the tag arrays and the gap
+between the tag column and the west pair. The band blockage of a pair spans
+its routing gap too, so that no short row is left in the corner between two
+blockages. The rows are cut at each blockage before the taps are inserted,
+so that no endcap lands inside it.
 
 4 Pins
 ======
@@ -109,9 +156,9 @@ following table gives the pin plan.
 ======================================  =====  =====  ================================
 Ports                                   Edge   Layer  Span
 ======================================  =====  =====  ================================
-``m_axi_ar*``, ``m_axi_r*`` but data    north  M5     60 um west of the bank group
-``m_axi_rdata``                         north  M5     over the bank group
-``out_*``                               south  M5     224 um about the middle
+``m_axi_ar*``, ``m_axi_r*`` but data    north  M5     60 um west of the tag arrays
+``m_axi_rdata``                         north  M5     over the register file channel
+``out_*``                               south  M5     east of the bank group
 ``apb_*``, ``irq``                      west   M4     upper half
 ``pclk``, ``presetn``                   west   M4     2 to 5 um above the middle
 ``clk``                                 west   M4     middle
@@ -137,12 +184,14 @@ M8     horizontal  1.6       10.8      mesh with the block supply pins
 M9     vertical    1.6       10.8      mesh with the block supply pins
 =====  ==========  ========  ========  ===================================
 
-A turned bank has its M4 supply pins upright, parallel to M5, so its macro
-grid crosses them with M6 straps (0.288 um at 5.4 um) that join the core
-grid's M7 straps. The tag arrays are unturned, and their macro grid crosses
-their M4 pins with M5 straps and adds M6 straps, both at 2.7 um. The M7
-pitch of 10.8 um puts a pair of M7 straps over every tag array, which is
-14.63 um wide; at 21.6 um some tag arrays were left without one. The via
+A bank's M4 supply rails run across its width, 0.768 um apart, so its
+macro grid crosses them with M5 straps (0.12 um at 5.4 um) that join the
+core grid's M6 straps, which pass over the bank. The bank grid adds no M6,
+because M6 is the only layer on which signals cross a bank. The tag arrays
+keep their own macro grid, which crosses their M4 pins with M5 straps and
+adds M6 straps, both at 2.7 um. The M7 pitch of 10.8 um puts a pair of M7
+straps over every tag array, which is 14.63 um wide. At 21.6 um some tag
+arrays were left without one. The via
 arrays between M6 and M7 use a cut pitch of 0.078 um, and those between M8
 and M9 one of 0.114 um, because the default arrays break the V6 spacing rule
 and the M8 to M9 wiring check. The static drop is to be judged with the mesh
@@ -218,15 +267,43 @@ to pclk    ``u_apb_regs.refused_q``, ``window_q``   copy after the job ends
 The placement check fails on any path between the clocks that no such bound
 covers, so a new crossing must be added here.
 
-6.4 Clock tree plan
--------------------
+6.4 Clock tree
+--------------
 
-``clk`` enters at the middle of the west edge and is to run as a balanced
-trunk along the long axis, with the SRAM clock pins on the register tree
-rather than on a macro tree of their own. After the tree,
-``flow/post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again so
-that the port budgets count from the mean arrival, and repairs timing
-(``SKIP_CTS_REPAIR_TIMING`` is set). No clock tree has been built yet.
+``clk`` enters at the middle of the west edge, where the tree's root buffer
+is placed, and TritonCTS builds a buffered H-tree over the registers. On the
+5:1 core the tree branches along the long axis first, so every leaf is about
+the same wire length from the west root. The following table gives the
+tree's settings.
+
+=========================  ===================  =========================================
+Setting                    Value                Reason
+=========================  ===================  =========================================
+Buffer                     BUFx12_ASAP7_75t_L   LVT, the flops' flavour, one size at
+                                                every level so that levels delay alike
+Sinks per leaf             24                   ``CTS_CLUSTER_SIZE``
+Leaf diameter              30 um                ``CTS_CLUSTER_DIAMETER``
+Clock wire model           M5                   19 ohm/um, against the platform's 51
+SRAM clock pins            register tree        see below
+Hold margin at FF          6 ps                 ``HOLD_SLACK_MARGIN``, over the 8 ps
+                                                uncertainty, since flat timing at the
+                                                parent reads hold a few ps worse
+=========================  ===================  =========================================
+
+The tree builder would give the eight SRAMs a tree of their own, clocked
+well ahead of the registers, and their inputs would then need many hold
+buffers. ``flow/pre_cts.tcl`` therefore takes the SRAM clock pins off the
+clock net, and ``flow/post_cts.tcl`` connects each one to the leaf net of the
+same clock whose buffer is nearest to it, found by walking the tree's buffers
+down from the original net without passing a clock gate. The first hook
+also sets ``set_wire_rc -clock -layer M5``, which holds for the rest of the
+session.
+
+After the tree, ``flow/post_cts.tcl`` sets ``::clock_tree_built``, reads the
+functional SDC again (its path is in ``DWP_FUNC_SDC``, because ORFS has unset
+``SDC_FILE`` by then) so that the port budgets count from the mean arrival,
+repairs setup and hold at both corners and legalizes
+(``SKIP_CTS_REPAIR_TIMING`` is set).
 
 7 Scan
 ======
@@ -254,8 +331,10 @@ clock domain, and a synchronizer's first stage is always followed by its own
 second stage, so no chain ends on a first stage. SDFHx1 has only QN, which
 drives the next scan input, so the data inverts at every flop of a chain.
 ``scan_in`` enters through a buffer, and ``scan_out`` leaves through an AND2
-gated by ``test_mode`` and the port buffer. The order of every chain is
-written to ``scan_chains.txt`` in the reports folder.
+gated by ``test_mode`` and the port buffer. The tie cell or buffer that drove
+``scan_out`` before the stitch is removed with its net once nothing else
+hangs on it. The order of every chain is written to ``scan_chains.txt`` in
+the reports folder.
 
 8 Flow
 ======
@@ -275,9 +354,24 @@ floorplan  scan swap, outline, macros, pins, taps, power grid
 place      global placement, scan stitch, repair, detailed placement, then
            ``flow/check_place.tcl`` in both modes
 groute     global route trial and bank pin access (``flow/groute.tcl``)
+cts        clock tree, SRAM clock pins, timing repair (``flow/pre_cts.tcl``,
+           ``flow/post_cts.tcl``)
+route      global route with repair, detailed route, filler cells
+final      final report at both corners, ``6_final.odb`` and ``6_final.gds``
+views      GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC
+           in ``build/views`` (``flow/views.tcl``)
 check      ``scripts/check_floorplan.py`` on the placed database
 clean      removes the variant's build folders
 =========  ================================================================
+
+Each stage's database stays in the results folder, and a stage reruns only
+when its input is newer. The placement checks run once for each new
+placement (``3_place.checked``). The views are written in one session a
+corner with only that corner's Liberty loaded, since a session with both
+gives the fast view the slow corner's clock-to-output, and without the SDC's
+input drivers, which the timing model would otherwise count into every arc.
+ASAP7 has one set of extraction rules, so both corners' SPEF files come from
+the same extraction.
 
 The placement check fails on an SDC object that matches nothing, any
 ``check_setup`` warning (an unconstrained endpoint, a port without a delay),
@@ -290,8 +384,11 @@ do in shift.
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings to
 the starting utilization (48% within a point), the 5:1 aspect, the keep-outs
-and blocked channels, the pin edges by interface, the turned banks, the
+and blocked channels, the pin edges by interface, the macro orientations (no
+quarter turn, and every bank's pins toward the register file channel), the
 routing layers (M2 to M7) and the eight chains with their clocks.
+``tests/cases/floorplan/turn_bank.tcl`` turns one bank of a placed database
+R90, and the check fails on the result.
 
 8.2 Settings
 ------------
@@ -312,6 +409,14 @@ Setting                     Value                             Reason
 ``TNS_END_PERCENT``         5                                 repair run time
 ``PLACE_DENSITY``           0.62                              cells near their macros and pins
 ``SKIP_CTS_REPAIR_TIMING``  1                                 repair after the SDC is read again
+``CTS_BUF_LIST``            BUFx12_ASAP7_75t_L                section 6.4
+``CTS_CLUSTER_SIZE``        24                                section 6.4
+``CTS_CLUSTER_DIAMETER``    30                                section 6.4
+``HOLD_SLACK_MARGIN``       6                                 section 6.4
+M6 routing adjustment       0.15 (``flow/pre_groute.tcl``)    M6 is the only horizontal layer
+                                                              over a bank
+``GDS_ALLOW_EMPTY``         fakeram.*                         the SRAMs have no layout
+M8, M9 resistance           8.4e-3, 8.9e-3 (final report)     the platform gives none (PSM-0021)
 ==========================  ================================  =================================
 
 ``DONT_USE_CELLS`` is given on make's command line, because the platform
@@ -329,90 +434,96 @@ logic to the LVT cells, so SLVT enters only through timing repair.
 Each run is named after the RTL it used. ``stub1`` used a throwaway top
 level with the fixed ports, the eight macros and about 2,000 flops, written
 to bring the flow up before the RTL existed. ``rtl1`` and ``rtl2`` used
-copies of ``rtl/`` taken at two points while it was still being written.
-No clock tree, detailed route or sign-off run has been made. The following
-table gives the runs.
+copies of ``rtl/`` taken while it was still being written, ``rtl2b`` the RTL
+of commit cb02cb2 and ``rtl4`` that of commit d2422e6, both with two lanes.
+``upright1`` and ``upright2`` used the RTL of commit 17295fd with the
+upright banks. No detailed route or sign-off run has been made. The
+following table gives the runs.
 
-======  ==================  =========  ===========  ==========  ======  ========
-Run     Reached             Cells      Core um      WNS ps      Hold    Overflow
-======  ==================  =========  ===========  ==========  ======  ========
-stub1   global route        36,269     314.6x62.9   stub only   -6.4    0
-rtl1    global route        123,240    477.1x95.3   -773.5      -2.0    0
-rtl2    global route        112,133    463.5x92.6   -550.8      -10.9   0
-======  ==================  =========  ===========  ==========  ======  ========
+======  ==============  =========  ===========  ========  ======  ========
+Run     Reached         Cells      Core um      WNS ps    Hold    Overflow
+======  ==============  =========  ===========  ========  ======  ========
+stub1   global route    36,269     314.6x62.9   stub      -6.4    0
+rtl1    global route    123,240    477.1x95.3   -773.5    -2.0    0
+rtl2    global route    112,133    463.5x92.6   -550.8    -10.9   0
+rtl2b   global route    96,757     444.1x88.8   -558.0    -11.2   0
+rtl4    placement       89,524     441.3x88.3   -393.9    -2.7
+======  ==============  =========  ===========  ========  ======  ========
 
 WNS is the worst setup slack at SS after detailed placement, with placement
-parasitics, and hold is the worst hold slack at FF, both in the functional
-mode with ideal clocks. Cells are the placed standard cells, taps aside.
-``rtl1`` was placed while the flow's own SDC had lost the crossings' end
-points (section 9.5), so its placement was steered by false violations.
+parasitics, and hold the worst hold slack at FF in ps, both in the
+functional mode with ideal clocks. Cells are the placed standard cells,
+taps aside. ``rtl1`` was placed while the flow's own SDC had lost the
+crossings' end points (section 9.5), so its placement was steered by false
+violations.
 
-9.2 Placement of rtl2
+9.2 Placement of rtl4
 ---------------------
 
-The following table gives the figures of ``rtl2`` after detailed placement.
+The following table gives the figures of ``rtl4``.
 
-=======================================  ===================================
-Figure                                   rtl2
-=======================================  ===================================
-Synthesized cells                        106,977 (14,722 flops, 141 clock gates)
-Starting utilization                     48.04%
-Floorplan repair, WNS before and after   -529 to -143 ps (no wires)
-Worst setup slack, SS                    -550.8 ps
-Total negative slack, SS                 -1,287.7 ns, 4,033 endpoints
-Worst hold slack, FF                     -10.9 ps (bank write data)
-SLVT share                               2.9% (3,208 of 112,133 cells)
-Scan chains 0 to 6, 7                    2,033 or 2,034 flops each, 485
-Global route overflow                    0, 826,090 um of wire
-Worst setup slack after global route     -541.4 ps
-=======================================  ===================================
+========================================  ===================================
+Figure                                    rtl4
+========================================  ===================================
+Synthesized cells                         90,483 (13,798 flops, 136 clock gates)
+Starting utilization                      48.00%
+Repair after synthesis, WNS               -182 to +0.5 ps (no wires)
+Worst setup slack, SS, func               -393.9 ps
+Total negative slack, SS, func            -303.1 ns, 3,244 endpoints
+Worst hold slack, FF, func and shift      -2.7 ps
+Worst setup slack, SS, shift              +723.9 ps
+SLVT share                                1.1% (993 of 89,524 cells)
+Scan chains 0 to 6, chain 7               1,901 or 1,902 flops each, 485
+========================================  ===================================
 
 The failing setup endpoints fall into the following classes, by the units
 at the two ends of each endpoint's worst path. The worst path of each class
-is named.
+is named with its data arrival.
 
-==============================  =========  ========  ==========================================================
-Class                           Endpoints  Worst ps  Worst path
-==============================  =========  ========  ==========================================================
-u_axi_read to u_patch_rf        2,052      -550.8    ``u_axi_read.table_head[0]_reg`` to ``u_patch_rf.g_slot[0].data[18]_reg``
-top to u_span_seq               80         -489.7    ``query_set[0]_reg`` to ``u_span_seq.context_ready[0]_reg``
-u_axi_read to u_span_seq        445        -479.0    ``u_axi_read.table_head[0]_reg`` to ``u_span_seq.g_target[1].same[6]_reg``
-u_axi_read to top               1          -380.2    ``u_axi_read.table_head[0]_reg`` to ``_195165_``
-u_span_seq to u_job_ctrl        1          -216.8    ``u_span_seq.stage3_clip_x0[0]_reg`` to ``u_job_ctrl.window_pulse_reg``
-u_coord to u_coord              288        -209.2    ``u_coord.u_project.stage6_sv[5]_reg`` to ``u_coord.u_project.stage7_y[0][30]_reg``
-lanes                           34         -205.1    ``g_lane[0].u_lane.tap_inside[2]_reg`` to ``g_lane[0].u_lane.blend_change[13]_reg``
-u_planner to u_planner          334        -195.0    ``u_planner.walk_corner_two_reg`` to ``u_planner.g_sum[0].tile_origin[39]_reg``
-u_axi_read to u_banks           36         -190.3    ``u_axi_read.table_head[0]_reg`` to bank address pins
-u_coord to top                  124        -176.2    ``u_coord.step_y[5]_reg`` to ``span_y32[73]_reg``
-u_line_list to u_line_list      519        -55.5     ``u_line_list.walk_x[0]_reg`` to ``u_line_list.g_slot[3].valid_bits[16]_reg``
-==============================  =========  ========  ==========================================================
+==========================  =========  ========  =======  ==============================================================
+Class                       Endpoints  Worst ps  Arr. ps  Worst path
+==========================  =========  ========  =======  ==============================================================
+top to u_span_seq           511        -393.9    1,272    ``query_set[0]_reg`` to ``u_span_seq.context_ready[2]_reg``
+top to u_patch_rf           1,965      -161.0    1,034    ``cfg_epoch_reg`` to ``u_patch_rf.g_slot[3].data[354]_reg``
+u_line_list                 531        -122.7    1,001    ``u_line_list.walk_bx_low[2]_reg`` to ``u_line_list.g_slot[5].valid_bits[25]_reg``
+u_span_seq to top           7          -84.9              ``u_span_seq.g_target[0].needed[0]_reg`` to ``query_set[1]_reg``
+u_coord to top              41         -66.7     946      ``u_coord.step_y[6]_reg`` to ``span_y32[66]_reg``
+u_coord to u_coord          94         -61.5     937      ``u_coord.u_project.stage7_x_carry[12]_reg`` to ``u_coord.projected_x[20]_reg``
+u_span_seq to u_banks       10         -58.6     924      ``u_span_seq.context_lead[7]_reg`` to bank 3 address
+u_span_seq to u_job_ctrl    1          -52.5              ``u_span_seq.stage3_clip_y0[1]_reg`` to ``u_job_ctrl.window_pulse_reg``
+u_planner                   16         -44.6              ``u_planner.u_corner_project.operand[4]_reg`` to ``u_planner.u_corner_project.product[35]_reg``
+==========================  =========  ========  =======  ==============================================================
 
-These paths are in the RTL's pipelining. The same classes fail on the
-synthesized netlist with gate delays alone, so placement and repair cannot
-close them.
+Repair after synthesis met the clock with gate delays alone, so the
+remaining misses come from wires, and the first two classes cross the
+block: ``query_set`` drives 511 span sequencer flops and ``cfg_epoch``
+1,965 register file flops.
 
 9.3 Global route
 ----------------
 
-The global route trial of ``rtl2`` routed the placed design with ideal
-clocks and no overflow. The following table gives the use of each layer.
+The global route trial was made on ``rtl2b``. It routed the placed design
+with ideal clocks and no overflow, in 775,475 um of wire, after two extra
+iterations. With global-route parasitics the worst setup slack is -539.1 ps
+and the worst hold slack -9.9 ps. The following table gives the use of each
+layer.
 
 =====  =======
 Layer  Use
 =====  =======
-M2     35.6%
-M3     26.3%
-M4     21.5%
-M5     5.1%
-M6     12.5%
-M7     1.9%
+M2     35.4%
+M3     26.8%
+M4     23.6%
+M5     5.4%
+M6     16.0%
+M7     1.5%
 =====  =======
 
 9.4 Bank pin access
 -------------------
 
 The router's pin access analysis (``pin_access``) finds no access point on
-the turned banks' pins, in ``rtl1`` and ``rtl2`` alike (DRT-0073 on
+the turned banks' pins, in ``rtl1``, ``rtl2`` and ``rtl2b`` alike (DRT-0073 on
 ``rd_out[0]`` of the first bank of each row, where it stops). A single
 bank placed alone gave the same answer for R90 and MXR90 on every pin
 tried, and an access point on every pin for R0. The bank's M4 obstruction
@@ -420,8 +531,10 @@ covers the whole macro, so a via to a 0.024 um square pin cannot be
 enclosed without touching it, and M4 cannot leave the pin across its
 tracks. The global route does not see this, so its result above does not
 show that the banks can be connected. A bank can only be reached with its
-pins on a vertical edge (R0, MY, MX or R180), which the plan's 78 um core
-cannot hold and the ``rtl2`` core (92.6 um) can.
+pins on a vertical edge (R0, MY, MX or R180), which needs a core at least
+84 um tall, as the ``rtl4`` core (88.3 um) is and the plan's 78 um core is
+not. With the banks upright (section 3), the analysis found an access point
+on every one of the 1,064 connected bank pins in ``upright1``.
 
 9.5 Faults found while bringing the flow up
 -------------------------------------------
@@ -447,4 +560,13 @@ Tag arrays between two M7 straps had no supply     M7 strap pitch 21.6 to 10.8 u
 (PSM-0069)
 ``m_axi_*`` loads of 5 fF in shift are below the   the 5 fF load set in the functional mode only
 10 fF limit
+The turned banks have no pin access (DRT-0073),    banks upright in mirrored pairs (section 3)
+and the kit allows no quarter turn
+The stitch left the tie cell that had driven       the tie cell or buffer removed with its net
+each ``scan_out`` with a net and no load
+Reading the SDC again after the tree stopped       ``set_load`` on input and output ports only
+OpenSTA (signal 11) at ``set_load`` on the
+supply ports, which the grid adds
+Global route overflowed over the east pair         output units into the channel, east pair at
+(``upright1``)                                     the east edge, M6 adjustment 0.15
 =================================================  ==========================================================

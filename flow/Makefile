@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile             Physical flow of dwp through global placement
+# Makefile             Physical flow of dwp from synthesis to views
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -23,7 +23,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/dwp/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place groute check clean
+.PHONY: synth floorplan place groute cts route final views check clean
 
 synth:
 	$(ORFS) synth
@@ -42,15 +42,41 @@ $(RESULTS)/2_1_floorplan.odb: synth
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
 	$(ORFS) $@
 
-# The placed design is checked in both modes with the committed SDC files.
+# The placed design is checked in both modes with the committed SDC files,
+# once for each new placement.
+PLACE_CHECKED = $(RESULTS)/3_place.checked
+
 place: floorplan
 	$(ORFS) place
+	$(MAKE) --no-print-directory $(PLACE_CHECKED)
+
+$(PLACE_CHECKED): $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_func DWP_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_shift DWP_MODE=shift
+	touch $@
 
 groute: floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/groute.tcl RUN_LOG_NAME_STEM=5_0_groute_trial
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Each corner's timing view is written in a session of its own.
+VIEWS ?= $(ROOT)/build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow DWP_VIEW_CORNER=slow DWP_VIEWS=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast DWP_VIEW_CORNER=fast DWP_VIEWS=$(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dwp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/dwp.v
 
 check:
 	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk

@@ -54,10 +54,10 @@ export DWP_SYNTH_LIBS         = $(foreach lib,$(WC_NLDM_LIB_FILES),$(if $(findst
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 329 rows by 8224 sites (88.83 x 444.096 um): the synthesized
-# cells with scan flops and the macros (18,936 um2) at 48% utilization.
-export CORE_AREA = 2.16 2.16 446.256 90.99
-export DIE_AREA  = 0 0 448.416 93.15
+# Core of 327 rows by 8172 sites (88.29 x 441.288 um): the synthesized
+# cells with scan flops and the macros (18,700 um2) at 48% utilization.
+export CORE_AREA = 2.16 2.16 443.448 90.45
+export DIE_AREA  = 0 0 445.608 92.61
 
 export POST_FLOORPLAN_TCL = $(DWP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 1
@@ -85,6 +85,25 @@ export POST_DETAIL_PLACE_TCL  = $(DWP_FLOW)/post_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# BUFx12 in LVT, the flops' own flavour, drives every level of the tree.
+export PRE_CTS_TCL            = $(DWP_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DWP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(DWP_FLOW)/pre_groute.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(DWP_FLOW)/post_groute.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The fakeram macros have no layout, only their abstracts.
+export GDS_ALLOW_EMPTY        = fakeram.*
+export PRE_FINAL_REPORT_TCL   = $(DWP_FLOW)/pre_final.tcl
+export POST_FINAL_REPORT_TCL  = $(DWP_FLOW)/post_final.tcl

@@ -34,15 +34,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Data banks
 # ----------------------------------------------------------------------------
-# A turned bank has its M4 supply pins upright, parallel to M5, so M6 straps
-# cross them and reach the core grid's M7 straps.
+# An upright bank has horizontal M4 supply rails across its width, so M5
+# straps cross them and reach the core grid's M6 straps, which pass over
+# the bank. M6 is the only layer on which signals cross a bank, so the bank
+# grid adds no M6 of its own.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R90 R270 MXR90 MYR90} -halo {1 1 1 1}
+  -orient {R0 R180 MX MY} -halo {1 1 1 1}
 
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 
-add_pdn_connect -grid banks -layers {M4 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Tag arrays

@@ -45,35 +45,42 @@ proc spread {names edge from to} {
   }
 }
 
-# The bank group span, found from the placed banks
-set bank_x0 $die_x1
-set bank_x1 $die_x0
+# Macro edges, found from the placed banks and tag arrays
+set bank_edges {}
+set tag_x0 $die_x1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set bank_x0 [expr {min($bank_x0, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
-    set bank_x1 [expr {max($bank_x1, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "fakeram_256x128"} {
+    lappend bank_edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  } elseif {$master eq "fakeram7_64x28"} {
+    set tag_x0 [expr {min($tag_x0, [ord::dbu_to_microns [$box xMin]])}]
   }
 }
-if {$bank_x0 >= $bank_x1} {
-  utl::error FLW 952 "The data banks must be placed before the pins."
+if {[llength $bank_edges] != 4 || $tag_x0 >= $die_x1} {
+  utl::error FLW 952 "The banks and tag arrays must be placed before the pins."
 }
-set centre_x [expr {($die_x0 + $die_x1) / 2}]
+set bank_edges [lsort -real -index 0 $bank_edges]
+set channel_x0 [lindex $bank_edges 1 1]
+set channel_x1 [lindex $bank_edges 2 0]
 set centre_y [expr {($die_y0 + $die_y1) / 2}]
 
 # ----------------------------------------------------------------------------
 # AXI4 read master, north edge
 # ----------------------------------------------------------------------------
-# Read data enters over the bank group, which it is written into. Addresses
-# and handshakes sit west of it, above the tag arrays and the read master.
+# Addresses and handshakes sit over the tag lookup and the read master, west
+# of the tag arrays. Read data enters over the register file channel, where
+# the fill path gathers it for the banks.
 spread [ports m_axi_ar* m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_rready] \
-  north [expr {$bank_x0 - 60}] [expr {$bank_x0 - 4}]
-spread [ports m_axi_rdata*] north [expr {$bank_x0 + 2}] [expr {$bank_x1 - 2}]
+  north [expr {$tag_x0 - 64}] [expr {$tag_x0 - 4}]
+spread [ports m_axi_rdata*] north [expr {$channel_x0 + 4}] [expr {$channel_x1 - 4}]
 
 # ----------------------------------------------------------------------------
 # Tile stream, south edge
 # ----------------------------------------------------------------------------
+# The stream leaves under the channel, where the output row sits.
 spread [ports out_valid out_ready out_last out_row* out_tile_x* out_tile_y* out_data*] \
-  south [expr {$centre_x - 112}] [expr {$centre_x + 112}]
+  south [expr {$channel_x0 + 4}] [expr {$channel_x1 - 4}]
 
 # ----------------------------------------------------------------------------
 # APB, interrupt, clocks, resets and scan, west edge

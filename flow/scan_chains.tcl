@@ -72,6 +72,28 @@ proc flops_fed_by {net depth} {
   return [lsort -unique $found]
 }
 
+# A net left with no load is removed with the tie cell or buffer that
+# drove it, and so on back to the tie cell
+proc drop_if_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set upstream NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set upstream [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+  drop_if_unloaded $upstream
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -182,16 +204,20 @@ foreach order $chains {
   }
 
   # The port buffer that global placement put on scan_out is kept, and its
-  # input moves from the tie net to the gate.
+  # input moves from the tie net to the gate. The tie net and its cell are
+  # removed once nothing else is tied to them.
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set port_net [$out_port getNet]
+  set tied_net $port_net
   set port_buffer NULL
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set port_buffer [$iterm getInst]
     }
   }
-  if {$port_buffer eq "NULL"} {
+  if {$port_buffer ne "NULL"} {
+    set tied_net [[$port_buffer findITerm A] getNet]
+  } else {
     $out_port disconnect
     set port_net [odb::dbNet_create $block "scan_out_port_$index"]
     $out_port connect $port_net
@@ -208,6 +234,7 @@ foreach order $chains {
   [$gate findITerm Y] connect $gated
   [$port_buffer findITerm A] disconnect
   [$port_buffer findITerm A] connect $gated
+  drop_if_unloaded $tied_net
   set buffer_box [$port_buffer getBBox]
   $gate setLocation [expr {[$buffer_box xMax] + 1000}] [$buffer_box yMin]
   $gate setPlacementStatus PLACED

@@ -23,7 +23,10 @@ ASPECT_TOLERANCE = 0.05
 CHANNEL_LIMIT = 14.0
 KEEP_OUT = 0.5
 ROUTING_LAYERS = ("M2", "M7")
-BANK_ORIENTATIONS = ("R90", "R270")
+# A FinFET macro keeps its gates in the kit's one direction, so it may be
+# mirrored or flipped but never given a quarter turn.
+MACRO_ORIENTATIONS = ("R0", "R180", "MX", "MY")
+PINS_EAST = ("MY", "R180")
 CHAINS = {index: ("clk" if index < 7 else "pclk") for index in range(8)}
 
 PIN_SIDES = [
@@ -60,16 +63,13 @@ def gather(synth_path, placed_path, output_path):
 
     db, block = load(synth_path)
     area = 0.0
-    flops = 0
-    scan_area = db.findMaster("SDFHx1_ASAP7_75t_L")
+    scan_twin = db.findMaster("SDFHx1_ASAP7_75t_L")
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith("DFFHQN"):
-            master = scan_area
-            flops += 1
+            master = scan_twin
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     facts["synth_area"] = area
-    facts["synth_plain_flops"] = flops
 
     db, block = load(placed_path)
     core = block.getCoreArea()
@@ -281,9 +281,17 @@ def check(facts, settings):
     tags = [m for m in facts["macros"] if m["master"] == "fakeram7_64x28"]
     if len(banks) != 4 or len(tags) != 4:
         failures.append(f"found {len(banks)} data banks and {len(tags)} tag arrays, not 4 and 4")
-    for bank in banks:
-        if bank["orient"] not in BANK_ORIENTATIONS:
-            failures.append(f"bank {bank['name']} is {bank['orient']}, not turned")
+    for macro in facts["macros"]:
+        if macro["orient"] not in MACRO_ORIENTATIONS:
+            failures.append(f"macro {macro['name']} is {macro['orient']}, a quarter turn")
+    if len(banks) == 4:
+        edges = sorted((bank["box"][0] + bank["box"][2]) / 2 for bank in banks)
+        channel_x = (edges[1] + edges[2]) / 2
+        for bank in banks:
+            facing_east = bank["orient"] in PINS_EAST
+            west_of_channel = bank["box"][2] <= channel_x
+            if facing_east != west_of_channel:
+                failures.append(f"bank {bank['name']} ({bank['orient']}) has its pins turned away from the register file channel")
     for macro in facts["macros"]:
         if macro["status"] not in ("FIRM", "LOCKED"):
             failures.append(f"macro {macro['name']} is {macro['status']}, not fixed")

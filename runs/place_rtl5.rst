@@ -78,3 +78,24 @@ The port registers lie within the budget from the mean, but the global
 skew of 140 ps, between registers of one register file slot behind its
 clock gates, is three times the project's budget and is the cause of most
 of the 9,188 hold buffers. The tree is the next physical fix.
+
+Global route
+============
+
+Global route of the rtl5 tree took 13 minutes of pin access and about
+20 minutes of routing on 6 threads. With M6 over the banks given a
+reduction of 0.15 in place of 0.25, it ended with no overflow::
+
+    Total          5454575       1141304           20.92%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 836792 um
+
+The setup repair on global-route parasitics took the worst setup slack
+from -112.4 to -35.5 ps (TNS -32.2 ns, 30 endpoints left at the end of the
+repair). Hold on the same parasitics started at -113.9 ps with 1,974
+failing endpoints, almost all scan and data inputs of the register file
+slots, the registers with the latest clock. The hold repair was stopped
+by hand after 45 minutes, when it had reached iteration 440 with the worst
+hold still at -105.5 ps and TNS at -36.3 ns, because it was not converging
+and the cause is the tree's skew. No detailed route was made from this
+run. ``scan_en`` reached the router as one net of 14,267 pins, which the
+flow must buffer before routing.

@@ -86,11 +86,11 @@ that the stage was not reached or the figure does not apply.
      - 89,485 cells
      - ``place_rtl4.rst``
    * - rtl5, upright banks, second RTL fixes
-     - placement
-     - -139.0
+     - global route (stopped in hold repair)
+     - -139.0 placed, -35.5 routed
      - -2,412
-     - -9.4
-     - -
+     - -9.4 placed, -105.5 routed
+     - 0
      - -
      - 85,310 cells
      - ``place_rtl5.rst``

@@ -131,7 +131,7 @@ comparison and the end-of-job checks of section 2.1.
      - Interface 4.3
    * - ``apb_prdata`` is zero on an error or a write
      - Interface 2.4
-   * - ``scan_out`` is low
+   * - ``scan_out`` is low while ``test_mode`` is low
      - Interface 2.1
 
 The edges E2 and R5 are those of the reset table in Interface section 4.3.
@@ -184,16 +184,16 @@ table. The last column gives the design review findings that a run covers.
      - SLVERR and DECERR beats (AXI_ERROR, ERROR and ``irq`` under each enable), EXOKAY taken as OKAY, START clearing AXI_ERROR, a scale-2.5 job wholly refused, a bird's-eye job with 42 of 64 tiles refused, and a perspective job with 33 groups under the window rule
      - L3
    * - ``+test=core_reset``
-     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` in mid-row and ``rst_n`` with every way of a set referenced
+     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced and ``rst_n`` through a job in test mode
      - L1, L2, R3 to R6
    * - ``+test=apb_reset``
-     - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job
+     - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job, and ``presetn`` through a job in test mode
      - L2
    * - ``+test=apb``
      - Address bits 1:0 ignored, read-back masks, byte strobes, every error response of Interface section 3.2, the limits of section 3.3, START without its strobe, START with ABORT, ABORT while idle, job registers frozen while BUSY, ABORT with a row held by the stream, W1C and the enable mask
      - 
    * - ``+test=cache``
-     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, the same after an ABORT with every way of the set referenced, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), evictions under back-pressure and jitter, five blocks of a set in each of three tile rows, four jobs whose tile rows share one source band, and evictions in every set
+     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, the same after an ABORT with every way of the set referenced, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), evictions under back-pressure and jitter, five blocks of a set in each of three tile rows, four jobs whose tile rows share one source band, every line of the cache under eviction pressure with its reads counted, and evictions in every set
      - L4, L5
    * - ``+test=vectors``
      - The four jobs of the reference model's vector files, including a plane that wraps at 2^40 and the extrapolated last group of section 3.3
@@ -248,6 +248,26 @@ and a count one too high holds a line for ever. The last job of the run
 steps 5x5-block boxes over a 36x36-block plane (x and y scaled by 2.3) and
 evicts in all 64 sets.
 
+The every-line case puts each of the 256 lines under pressure with the
+reads of every block known. Four jobs of 10x2 tiles map x to 2.3x + 2 over
+a 44x8-block plane and hold y at 6 + 16k for band k, so both tile rows of
+job k use block rows 2k and 2k + 1. A tile row steps 4.6 block columns a
+tile over 44 columns, so each of the 16 sets of the band takes five or six
+blocks a row, and the second tile row needs them all again. The stream is
+ready 6% of the time, so tiles retire about 300 cycles apart and every
+lookup is made long before the next retirement. The bench then follows the
+line rules of Specification section 3.2 tile by tile: a hit adds the tile
+to its line, and a miss takes the lowest invalid way, else the lowest way
+whose tiles have all retired, and waits for one more retirement when there
+is none. The outcome of a miss depends on timing only when the tile that
+retired last holds a lower way than another free way, and the set-up fails
+if any miss of a job is of that kind, or if the misses that wait do not take
+all four ways of all 16 sets. The four jobs read 704 blocks, and each block
+must be read exactly as often as the rules give. A line whose count stays
+up keeps its block and saves a read, and a line that loses its count early
+is evicted while referenced, which changes the reads and, while its tile
+still needs the block, the pixels.
+
 3.2 Reset cases
 ---------------
 
@@ -292,6 +312,16 @@ next job, started at once, must be exact.
 different phases of the row, with ``out_ready`` high, so that spans are in the
 lanes when the core enters reset. The same job is started again at once and
 must be exact.
+
+``rst_n`` and ``presetn`` in test mode. ``test_mode`` holds every internal
+reset inactive (Interface section 2.1). With ``scan_en`` low and
+``test_mode`` high, ``rst_n`` falls just after the START of a 3x2-tile job
+and stays low until the job has ended, with every pixel, the interrupt
+within 30,000 cycles and STATUS checked, and no reset check of the core
+applies. The ``apb_reset`` run does the same with ``presetn``: the job
+registers and IRQ_ENABLE must read back unchanged while ``presetn`` is low,
+and a 2x2-tile job is started and must end with its interrupt. The bench
+does not judge ``scan_out`` while ``test_mode`` is high.
 
 3.3 Extrapolated last group
 ---------------------------
@@ -380,6 +410,11 @@ Run                          Before, s   Now, s
 Total                        21.15       29.56
 ===========================  ==========  ==========
 
+With the test-mode and every-line cases of sections 3.1 and 3.2 the twelve
+runs took 36.9 s by the simulator's own wall-clock lines (``workload``
+15.3 s, ``cache`` 5.1 s, ``core_reset`` 3.4 s, ``apb_reset`` 0.9 s), and
+the new cases add about 1.2 s of it.
+
 The ``workload`` run simulates nearly the same cycles in both columns
 (208,914 against 208,787), so most of its change from 9.25 to 12.84 s is the
 load of the shared machine. The new ``core_reset`` and ``cache`` cases add
@@ -442,7 +477,8 @@ The following are not checked.
   ``cache`` runs, where the expected reads are known.
 - ``LANES`` = 4 is no longer run, since the design's default is 2. The
   bench's own ``LANES`` constant must follow the design's default.
-- Scan shift and test mode.
+- Scan shift. Test mode is only run with ``scan_en`` low, as far as its
+  hold on the internal resets.
 
 7 Own checks
 ============
@@ -655,53 +691,70 @@ clock_delayed     small design with a tree and 20 buffers     skew, insertion de
 ``signoff run signoff/dwp.toml --only mutants`` on commit 7e8261c met both
 bars (26 of 30 drawn over all modules and 14 of 20 in control logic) and
 left survivors 12, 29, 31, 91, 99, 101, 102 and 103. The reset, eviction and
-shared-band cases of sections 3.1 and 3.2 were written for them. They test
-behaviour at the ports that the specification requires, and none reads the
-design's internals.
+shared-band cases of sections 3.1 and 3.2 were written for them. A later run
+on the RTL with the port stage caught 27 of 30 and 15 of 20, with survivors
+12, 17, 29, 91, 100, 103, 104 and 105. The test-mode cases of section 3.2
+and the every-line case of section 3.1 were then added. They test behaviour
+at the ports that the specification requires, and none reads the design's
+internals.
 
-The same command on the present bench and the RTL with the port stage took
-1,113 s on three cores. It caught 27 of 30 mutants over all modules (90%)
-and 15 of 20 in control logic (75%), and set 13 aside by its own rules. The
-draw has changed with the RTL, so the numbers below are those of this run.
-The following table lists its survivors.
+The same command on the present bench and RTL took 1,123 s on three cores.
+It caught 28 of 30 mutants over all modules (93.3%) and 17 of 20 in control
+logic (85%), proved one equivalent and set 13 aside by its own rules. The
+following table lists the mutants that the new cases were written for and
+the verdict of this run.
 
-=========  ================================================  ====================================
-Survivor   Mutant                                            Why it is left
-=========  ================================================  ====================================
-12         ``dwp_lane``: a term of the clear of              not found, the job start also
-           ``tap_loaded`` stuck at 1                         clears the flag
-17         ``dwp_reset_sync``: ``test_mode`` term of the     test mode is held low in the bench
-           APB reset's retiming stage stuck at 0
-29         ``dwp_tag_lookup``: counts not cleared by         every job start clears them too
+=========  ================================================  ==========================================
+Mutant     Change                                            Verdict
+=========  ================================================  ==========================================
+12         ``dwp_lane``: ``tap_loaded`` loads 1 whenever     survived, equivalent in function (below)
+           the lane is out of reset
+17         ``dwp_reset_sync``: ``test_mode`` term of the     caught by ``core_reset``: no interrupt
+           next-cycle core reset stuck at 0                  within 30,000 cycles with ``rst_n`` low
+29         ``dwp_tag_lookup``: counts not cleared by         survived, equivalent in function (below)
            ``rst_n``
-91         ``dwp_job_ctrl``: WINDOW never saturates          65,535 groups, see below
-100        ``dwp_tag_lookup``: line 39 (set 9, way 3)        set 9 never needs eviction with
-           loses its count only together with a gain         that line referenced in any run
-103        ``dwp_tag_lookup``: the same on line 33           caught by the five-block case,
-           (set 8, way 1)                                    which came after this run
-104        ``dwp_axi_read``: beat counter not cleared by     every job start clears it too
+91         ``dwp_job_ctrl``: WINDOW never saturates          survived, 65,535 groups (below)
+100        ``dwp_tag_lookup``: line 39 (set 9, way 3)        caught by ``cache``: block 27,0 read
+           loses its count only together with a gain         once where the line rules give two reads
+104        ``dwp_axi_read``: beat counter not cleared by     survived, equivalent in function (below)
            ``rst_n``
-105        ``dwp_tag_lookup``: count of line 179             set 44 never has all four ways
-           (set 44, way 3) held at zero                      referenced at a fifth lookup
-=========  ================================================  ====================================
+105        ``dwp_tag_lookup``: count of line 179             survived (below)
+           (set 44, way 3) held at zero
+=========  ================================================  ==========================================
+
+Survivor 12 cannot be seen at the ports. The lanes run with ``advance``
+tied high, so ``tap_loaded`` only enables the clock gates of the blend and
+output registers. The tap registers load only with a valid span, and the
+registers after them, when loaded every cycle, hold the same values one and
+two cycles after each load as when they are enabled. The output row stage
+takes a lane's pixel only at the fixed delay after a valid span, so the
+extra loads change power alone.
 
 Survivors 29 and 104 are registers that the job start clears as well as the
-core reset, and no job runs between the two. A reset that misses them cannot
-be seen at the ports, so they are equivalent in function. Survivor 12 sits
-on the same kind of clear, and the ``rst_n`` cases in mid-row did not reach
-it. Survivors
-100, 103 and 105 each change one of the 256 lines. They show only when
-their own set is under eviction with the line referenced, which the
-constructed cases arrange for sets {0, 0} and {1, 0} alone. The shared-band
-and every-set jobs put all sets under eviction, but not with every way
-referenced at the moment of a lookup.
+core reset. The counts are read only by the way choice of a lookup in stage
+3, and the beat counter only with an accepted beat. A lookup needs a running
+job, and a beat is accepted only while a burst of the running job is
+outstanding, and the burst table is cleared by ``rst_n``. Every job begins
+with the START state, whose clear pulse sets both registers to zero and
+holds the lookup port closed for that cycle. A START refused with
+``pslverr`` never leaves the idle state, and an abort by CTRL.ABORT or
+``presetn`` clears the cache again at its end. A core reset followed by a
+refused START, an aborted job or a ``presetn`` alone therefore reaches no
+lookup and no beat with a stale value, so these two mutants are equivalent
+in function.
 
-The five-block case was then added and run on the mutant tool's own build
-of the design (``mutated.v`` of that run) with the present bench. The
-``cache`` run passes with no mutant on and fails with mutant 103 on (block
-0,1 read twice where three reads are required), and still passes with
-mutants 100 and 105 on. The full mutant run was not repeated with this case,
-so its figures above do not count 103 as caught.
+Survivor 105 shows only when a lookup misses in set 44 while line 179 is
+referenced and ways 0 to 2 are referenced as well. In the every-line case
+each miss that waits for a retirement is the first lookup of its tile to
+find no free way, and the lookups of the same tile that follow it find the
+way that retirement freed. Following the line rules over the four jobs, 212
+of the 256 lines meet a lookup with every lower way of their set and
+themselves referenced, but way 3 does so only in sets 0 to 4, 16 to 20, 32
+to 36 and 48 to 52, and line 179 is not among them. The same reasoning
+applies to the other 43 lines, so a count held at zero on any of them is
+not exercised by the case either. A case that puts way 3 of every set in
+that state needs boxes whose first block falls in each set in turn, and it
+was not written.
 
 Survivor 91 stays a survivor. The edge rule of Specification section 2.4
 keeps the steps of an unrefused tile small, so only strong perspective puts

@@ -128,6 +128,7 @@ module dwp_tb;
   int     rst_n_high_edges;
   int     core_era;
   int     presetn_held;
+  bit     scan_out_open;
 
   job_t   running_job;
   bit     job_running;
@@ -195,7 +196,7 @@ module dwp_tb;
   // of the edge before, which matches the port values it samples.
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
-    if (rst_n === 1'b0) begin
+    if (rst_n === 1'b0 && test_mode !== 1'b1) begin
       if (rst_n_low_edges < 1000000)
         rst_n_low_edges <= rst_n_low_edges + 1;
       if (rst_n_low_edges == RESET_ENTRY_EDGE - 1)
@@ -253,10 +254,31 @@ module dwp_tb;
                      $realtime - clk_edge_ns, m_axi_arvalid, m_axi_rready, out_valid));
   end
 
-  always @(apb_prdata, apb_pready, apb_pslverr, irq, scan_out) begin
+  always @(apb_prdata, apb_pready, apb_pslverr, irq) begin
     if ($realtime > 0 && $realtime != pclk_edge_ns)
-      fail($sformatf("APB output, irq or scan_out changed %0.3f ns after a pclk edge", $realtime - pclk_edge_ns));
+      fail($sformatf("APB output or irq changed %0.3f ns after a pclk edge", $realtime - pclk_edge_ns));
   end
+
+  // In test mode scan_out shows the chains of either clock, and it falls
+  // with test_mode, so its timing is not checked until shortly after.
+  always @(scan_out) begin
+    if ($realtime > 0 && $realtime != pclk_edge_ns && !scan_out_open)
+      fail($sformatf("scan_out changed %0.3f ns after a pclk edge", $realtime - pclk_edge_ns));
+  end
+
+  // test_mode holds every internal reset inactive, so the bench stops
+  // counting reset edges while it is high.
+  task automatic set_test_mode(bit value);
+    if (value) begin
+      scan_out_open = 1;
+      test_mode = 1'b1;
+    end
+    else begin
+      test_mode = 1'b0;
+      #20;
+      scan_out_open = 0;
+    end
+  endtask
 
   always @(posedge pclk) begin
     if (presetn_held < 1000000)
@@ -268,7 +290,7 @@ module dwp_tb;
 
   // The epoch flips each time the core leaves reset, and presetn clears it.
   always @(posedge rst_n) begin
-    if (epoch_known)
+    if (epoch_known && test_mode !== 1'b1)
       epoch_expected = !epoch_expected;
   end
 
@@ -305,6 +327,7 @@ module dwp_tb;
     clk_edge_ns       = 0;
     pclk_edge_ns      = 0;
     presetn_held      = 0;
+    scan_out_open     = 0;
     job_running       = 0;
     apb_issued        = 0;
     apb_completed     = 0;

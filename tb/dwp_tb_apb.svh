@@ -145,7 +145,7 @@ endtask
 // ----------------------------------------------------------------------------
 
 always @(posedge pclk) begin
-  if (!presetn && presetn_held > 1) begin
+  if (!presetn && presetn_held > 1 && test_mode !== 1'b1) begin
     if (apb_pready !== 1'b0)
       fail("apb_pready high while presetn is low");
     if (irq !== 1'b0)

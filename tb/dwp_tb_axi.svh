@@ -332,7 +332,7 @@ always @(posedge clk) begin
 
   // constant attributes, and scan outputs held low outside test mode
   if (core_settled() &&
-      (m_axi_arsize !== 3'd4 || m_axi_arburst !== 2'd1 || m_axi_arlock !== 1'b0 || scan_out !== 8'h00))
+      (m_axi_arsize !== 3'd4 || m_axi_arburst !== 2'd1 || m_axi_arlock !== 1'b0 || (scan_out !== 8'h00 && !scan_out_open)))
     fail("m_axi_arsize, arburst, arlock or scan_out off its constant value");
 end
 

@@ -630,6 +630,22 @@ task automatic run_core_reset();
   wait_quiet(100, "core_reset with lines held");
   run_eviction_job("core_reset eviction after rst_n with lines held");
 
+  // test_mode high keeps the core out of reset, so a job started before
+  // rst_n falls runs to its end with rst_n still low
+  read_latency = 30;
+  set_test_mode(1);
+  wait_clk(10);
+  second = rotated_job(BASE_A, 40, 30, 3, 2, 11.0, 0.9, 8'h4D);
+  run_job(second);
+  #0.27 rst_n = 1'b0;
+  wait_irq(30000, "core_reset rst_n in test mode");
+  finish_job("core_reset rst_n in test mode");
+  apb_expect(REG_STATUS, 0);
+  leave_core_reset(0.4);
+  wait_clk(20);
+  set_test_mode(0);
+  apb_expect(REG_STATUS, 0);
+
   // a clean job afterwards
   second = rotated_job(BASE_B, 30, 20, 3, 3, 33.0, 0.7, 8'h44);
   run_job(second);
@@ -740,6 +756,26 @@ task automatic run_apb_reset();
   expected_rows.delete();
   job_running = 0;
   expect_no_activity(1000, "after presetn following START");
+
+  // test_mode high keeps the APB side out of reset: with presetn low the
+  // registers hold, transfers complete and a job runs to its interrupt
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  job = rotated_job(BASE_B, 30, 20, 2, 2, -50.0, 0.8, 8'hA4);
+  program_job(job);
+  set_test_mode(1);
+  repeat (2) @(posedge pclk);
+  #0.37 presetn = 1'b0;
+  repeat (8) @(posedge pclk);
+  apb_expect(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  check_job_registers(job);
+  run_job(job);
+  wait_irq(30000, "apb_reset presetn in test mode");
+  finish_job("apb_reset presetn in test mode");
+  #1.0 presetn = 1'b1;
+  repeat (8) @(posedge pclk);
+  set_test_mode(0);
+  apb_expect(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  check_job_registers(job);
 
   // and a full job again
   apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
@@ -954,6 +990,85 @@ function automatic int tiles_with_own_reads(job_t job, int job_index);
   return count;
 endfunction
 
+// Reads of a job under eviction pressure, from the line rules. Tiles retire
+// one at a time and long after the lookups they allow, so a miss takes the
+// lowest invalid way, else the lowest way whose tiles have all retired, and
+// waits for the next retirement when there is none. The result depends on
+// timing only where the tile retired last holds a lower way than another
+// free one, and such misses are counted as ambiguous.
+int pressure_reads [longint];
+int pressure_ambiguous;
+int pressure_ways;
+
+function automatic void plan_pressure_reads(job_t job);
+  longint way_block [64][4];
+  int     way_user [64][4];
+  bit     way_valid [64][4];
+  bit     way_pressed [64][4];
+  tile_t  tile;
+  longint key;
+  int     set;
+  int     hit;
+  int     choice;
+  int     settled;
+  int     retired;
+  pressure_reads.delete();
+  pressure_ambiguous = 0;
+  pressure_ways      = 0;
+  retired            = 0;
+  for (int s = 0; s < 64; s++)
+    for (int w = 0; w < 4; w++) begin
+      way_valid[s][w]   = 0;
+      way_pressed[s][w] = 0;
+    end
+  for (int t = 0; t < job.tiles_x * job.tiles_y; t++) begin
+    plan_tile(job, t % job.tiles_x, t / job.tiles_x, tile);
+    if (t - retired >= 8)
+      retired = t - 7;
+    for (int by = tile.by0; by <= tile.by1; by++)
+      for (int bx = tile.bx0; bx <= tile.bx1; bx++) begin
+        key = longint'(by) * 1024 + bx;
+        set = ((by & 7) << 3) | (bx & 7);
+        hit = -1;
+        for (int w = 0; w < 4; w++)
+          if (way_valid[set][w] && way_block[set][w] == key)
+            hit = w;
+        if (hit >= 0) begin
+          way_user[set][hit] = t;
+          continue;
+        end
+        if (!pressure_reads.exists(key))
+          pressure_reads[key] = 0;
+        pressure_reads[key]++;
+        choice = -1;
+        for (int w = 3; w >= 0; w--)
+          if (!way_valid[set][w])
+            choice = w;
+        if (choice < 0) begin
+          do begin
+            settled = -1;
+            for (int w = 3; w >= 0; w--)
+              if (way_user[set][w] < retired) begin
+                choice = w;
+                if (way_user[set][w] != retired - 1)
+                  settled = w;
+              end
+            if (choice < 0)
+              retired++;
+          end while (choice < 0);
+          if (settled >= 0 && settled != choice)
+            pressure_ambiguous++;
+          if (!way_pressed[set][choice])
+            pressure_ways++;
+          way_pressed[set][choice] = 1;
+        end
+        way_valid[set][choice] = 1;
+        way_block[set][choice] = key;
+        way_user[set][choice]  = t;
+      end
+  end
+endfunction
+
 task automatic run_cache();
   job_t  job;
   tile_t tile;
@@ -1087,6 +1202,34 @@ task automatic run_cache();
     job.h[5] = q16(12.5 + n);
     run_job(job);
     finish_job($sformatf("cache shared band, %0d tiles a row", 6 + n));
+  end
+
+  // Every line under pressure. Each job keeps one band of two block rows
+  // for both of its tile rows, and its ten tiles a row step 4.6 block
+  // columns over a 44-block plane, so every set of the band takes five or six
+  // blocks a row. The four bands cover the 64 sets, and the misses that wait
+  // for a retirement take each of the four ways of every set. The stream runs
+  // slowly, so every lookup waits as the line rules assume, and each block
+  // must be read exactly as often as the rules give.
+  read_latency  = 40;
+  read_jitter   = 0;
+  ready_percent = 6;
+  for (int band = 0; band < 4; band++) begin
+    job = make_job(BASE_A, 44, 8, 44, 10, 2, 8'hD0 + 8'(band), ATTR);
+    job.h[0] = q16(2.3);
+    job.h[2] = q16(2.0);
+    job.h[4] = 0;
+    job.h[5] = q16(6.0 + 16.0 * band);
+    plan_pressure_reads(job);
+    if (pressure_ambiguous != 0 || pressure_ways != 64)
+      fail($sformatf("cache set-up: band %0d has %0d ambiguous misses and %0d of 64 ways pressed",
+                     band, pressure_ambiguous, pressure_ways));
+    run_job(job);
+    finish_job($sformatf("cache every line, band %0d", band));
+    foreach (pressure_reads[key])
+      if (reads_of_block(job_count, int'(key % 1024), int'(key / 1024)) != pressure_reads[key])
+        fail($sformatf("cache every line: block %0d,%0d read %0d times, expected %0d", key % 1024, key / 1024,
+                       reads_of_block(job_count, int'(key % 1024), int'(key / 1024)), pressure_reads[key]));
   end
 
   // 5x5-block boxes stepping over a 36x36-block plane give evictions in

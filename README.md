@@ -11,55 +11,62 @@ an APB slave on an asynchronous 100 MHz clock.
 
 ![Placed dwp](doc/figures/dwp_placed.png)
 
-The picture is the placed design of run rtl2 (cells and M1 to M3; the data
-banks form the 2x2 group at the north edge, the tag arrays stand west of
-them). It is made by `scripts/layout_picture.py`.
+The picture is the placed design of run rtl6 (cells and M1 to M3). The four
+data banks stand upright in two facing pairs, the east pair flush with the
+east edge, and the register file, coordinate unit, lanes and output row sit
+in the channel between them. It is made by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The following table gives each target against its measured figure and the run
-that gave it. Bench figures come from `signoff run --only bench` on commit
-7e8261c, whose RTL is the present one. Placement figures come from run rtl4,
-the CI run of a clean clone of commit d999b85 with the same RTL
-(`runs/place_rtl4.rst`), and from run rtl2 where so marked
-(`runs/place_rtl2.rst`). Nothing is signed off.
+The following table gives each target against its measured figure and the
+run that gave it. Bench, coverage and mutant figures come from the RTL of
+commit 75f94ab (the bench of commit c9863f5). Placement figures come from run
+rtl6 (`runs/place_rtl6.rst`), the RTL of commit 75f94ab on the flow of
+commit 1d8ca0b, and tree and global-route figures from run rtl5
+(`runs/place_rtl5.rst`), the RTL of commit 55e0c67. No run has reached
+detailed route, so nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained workload | at most 320 lane-cycles a tile | 259.4 (129.69 cycles at 2 lanes) | bench `workload` | met |
+| Sustained workload | at most 320 lane-cycles a tile | 259.5 (129.77 cycles at 2 lanes) | bench `workload` | met |
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
-| Core clock at SS | 943 ps, slack >= 0 | WNS -307.9 ps (placed, ideal clocks; -550.8 in rtl2) | rtl4 | open |
-| Hold at FF | slack >= 0 | -4.3 ps (placed, ideal clocks) | rtl4 | open |
-| SLVT share | at most 28% of cells | 1.1% | rtl4 | met so far |
-| Hold buffers | under 8% of cell area | no clock tree yet | | open |
-| Starting utilization | 48% | 47.4% | rtl4 | met, within a point |
-| Outline | 5:1 | 444.1 x 88.8 um core | rtl4 | met |
-| Cell count | about 50,000 (estimate) | 89,485 placed | rtl4 | over the estimate |
-| Global route | no overflow | 0 | rtl2 | met |
-| Bank pin access | every pin reachable | none on the turned banks (DRT-0073) | rtl2 | open |
+| Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -23.1 ps, 39 endpoints | rtl6 | met |
+| Core clock at SS | 943 ps, slack >= 0 | -39.3 ps after the tree, -35.5 ps at global route | rtl5 | open |
+| Hold at FF | slack >= 0 | -105.5 ps at global route, repair stopped | rtl5 | open |
+| SLVT share | at most 28% of cells | 0.0% placed | rtl6 | met so far |
+| Hold buffers | under 8% of cell area | 4.97% after the tree | upright2 (`runs/route_upright2.rst`) | met so far |
+| Clock skew | project budget 47.2 ps | 140.1 ps at SS | rtl5 | open |
+| Starting utilization | 48% | 48.0% | rtl6 | met |
+| Outline | 5:1 | 441.29 x 88.29 um core | rtl6 | met |
+| Macro orientation | R0, R180, MX or MY | R0 and MY | rtl6 | met |
+| Cell count | about 50,000 (estimate) | 88,492 placed | rtl6 | over the estimate |
+| Global route | no overflow | 0 | rtl5 | met |
+| Bank pin access | every pin reachable | every pin has an access point | rtl5 | met |
 | Static IR drop | at most 3% per rail | not yet run | | open |
-| Testbench | every run passes | 12 of 12 | bench | met |
-| Coverage | 90% lines and branches | 99.9% lines, 99.5% branches | coverage, commit 7e8261c | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 90% and 75% caught, 8 survivors | mutants, commit 7e8261c | met, survivors listed |
+| Testbench | every run passes | 12 of 12, 36.9 s | bench | met |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | CI dry run of commit 1d8ca0b | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 17 of 20; 5 survivors listed | mutants, commit c9863f5 | met, survivors listed |
 
 
 ## Status
 
-Closed: the specification and interface, the review table, the two Murphi
-models, the bit-exact reference model and its sustained-rate estimate, the
-whole RTL at two lanes, the self-checking testbench with twelve runs, the
-constraints of both modes, the flow through placement with its floorplan,
-pin, grid and scan-stitch scripts, and the project's own checks of reset
-behaviour, Vt mix, hold buffers and scan chains.
+Closed: the specification and interface, the review table with both
+reviews, the two Murphi models, the bit-exact reference model, the whole RTL
+at two lanes, the self-checking testbench with twelve runs, coverage and
+mutants in CI, the constraints of both modes, and placement within 2.5% of
+the period on the upright-bank floorplan (run rtl6). The second review's six
+cases are entered as R1 to R6 in `doc/design_review.rst`: a core reset now
+keeps an offered read address, counts bursts across any number of resets,
+and every internal reset asserts on a clock edge.
 
-Open: placed timing is 307.9 ps short in run rtl4 (550.8 in rtl2, before
-the first RTL fixes). The line list query into the span sequencer and the
-epoch compare of the fill-done strobe are the worst classes left. The turned data banks have no pin access for the router, so
-the banks must be placed with their pins on a vertical edge, which changes
-the floorplan. The cell count is about twice the estimate. No clock tree,
-routing, GDS or full sign-off run has been made, and every check that needs
-them stands in `signoff/pending`. The RTL is not frozen.
+Open: the clock tree has 140 ps of skew at SS, three times the project's
+budget, which brings over 9,000 hold buffers and left hold at -105.5 ps at
+global route in run rtl5, so no run has reached detailed route, GDS or a
+full sign-off run. `scan_en` still reaches the router unbuffered (14,267
+pins). Every check that needs a routed database stands in
+`signoff/pending`. The cell count is about 1.8 times the estimate. Mutant
+survivors 105 and 91 still need tests. The RTL is not frozen.
 
 
 ## Layout of the repository
@@ -91,15 +98,19 @@ The test command, run by `.ci/run`, is
 
     make check
 
-It runs the model's tests, `signoff run signoff/dwp.toml --only lock,design,bench`,
-the flow through placement with its own checks, `scripts/check_floorplan.py`
-and `signoff run --early` on the placed database. Other targets:
+It runs the model's tests, `signoff run signoff/dwp.toml --only
+lock,design,bench`, the coverage and mutant checks, the flow through
+placement with its own checks, `scripts/check_floorplan.py` and `signoff run
+--early` on the placed database. A clean clone took about an hour. Other
+targets:
 
 | Target | Work |
 |---|---|
 | `make bench` | Sign-off bench check alone |
 | `make mutants`, `make coverage` | Mutant and coverage checks of the bench |
 | `make model` | Murphi models of the line protocol and the lookup pipeline (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make groute` | Flow stages, each saving its database under `build/flow` |
-| `make own-checks` | Reset, cell-mix and scan-shift scripts on the current build |
-| `make signoff` | Full sign-off run (not yet reachable, see Status) |
+| `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make final` | Flow stages, each saving its database under `build/flow` |
+| `make views` | Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) in `build/views` |
+| `make own-checks` | Reset, cell-mix, layout, clock-tree and scan-shift scripts on the final build |
+| `make selftest` | Each own check on its bad input |
+| `make signoff` | Rebuild to GDS, the full sign-off run and the own checks (not yet run, see Status) |

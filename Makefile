@@ -84,8 +84,11 @@ selftest:
 # ----------------------------------------------------------------------------
 
 # signoff exits 0 on SIGNOFF OPEN, where every failure is on signoff/pending.
-signoff: selftest final
+# The self-tests follow the flow, since the floorplan case turns a bank of
+# the placed design.
+signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory selftest || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -C flow check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

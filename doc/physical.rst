@@ -365,7 +365,11 @@ clean      removes the variant's build folders
 =========  ================================================================
 
 Each stage's database stays in the results folder, and a stage reruns only
-when its input is newer. The placement checks run once for each new
+when its input is newer. The stages through global route have been run on
+the present floorplan. Detailed route, the final report and the views have
+not yet been run, so ``route``, ``final`` and ``views`` are untried. The
+stock antenna repair runs after global and detailed route, but ASAP7 has
+neither antenna rules nor a diode cell (GRT-0246), so it changes nothing. The placement checks run once for each new
 placement (``3_place.checked``). The views are written in one session a
 corner with only that corner's Liberty loaded, since a session with both
 gives the fast view the slow corner's clock-to-output, and without the SDC's
@@ -440,22 +444,25 @@ of commit cb02cb2 and ``rtl4`` that of commit d2422e6, both with two lanes.
 upright banks. No detailed route or sign-off run has been made. The
 following table gives the runs.
 
-======  ==============  =========  ===========  ========  ======  ========
-Run     Reached         Cells      Core um      WNS ps    Hold    Overflow
-======  ==============  =========  ===========  ========  ======  ========
-stub1   global route    36,269     314.6x62.9   stub      -6.4    0
-rtl1    global route    123,240    477.1x95.3   -773.5    -2.0    0
-rtl2    global route    112,133    463.5x92.6   -550.8    -10.9   0
-rtl2b   global route    96,757     444.1x88.8   -558.0    -11.2   0
-rtl4    placement       89,524     441.3x88.3   -393.9    -2.7
-======  ==============  =========  ===========  ========  ======  ========
+========  ==============  =========  ===========  ========  ======  ========
+Run       Reached         Cells      Core um      WNS ps    Hold    Overflow
+========  ==============  =========  ===========  ========  ======  ========
+stub1     global route    36,269     314.6x62.9   stub      -6.4    0
+rtl1      global route    123,240    477.1x95.3   -773.5    -2.0    0
+rtl2      global route    112,133    463.5x92.6   -550.8    -10.9   0
+rtl2b     global route    96,757     444.1x88.8   -558.0    -11.2   0
+rtl4      placement       89,524     441.3x88.3   -393.9    -2.7
+upright1  global route    88,252     441.3x88.3   -263.7    -9.4    0
+upright2  global route    87,985     441.3x88.3   -334.7    -9.1    0
+========  ==============  =========  ===========  ========  ======  ========
 
 WNS is the worst setup slack at SS after detailed placement, with placement
 parasitics, and hold the worst hold slack at FF in ps, both in the
 functional mode with ideal clocks. Cells are the placed standard cells,
 taps aside. ``rtl1`` was placed while the flow's own SDC had lost the
 crossings' end points (section 9.5), so its placement was steered by false
-violations.
+violations. The overflow of ``upright1`` and ``upright2`` is that of global
+route after the clock tree (section 9.6).
 
 9.2 Placement of rtl4
 ---------------------
@@ -570,3 +577,45 @@ supply ports, which the grid adds
 Global route overflowed over the east pair         output units into the channel, east pair at
 (``upright1``)                                     the east edge, M6 adjustment 0.15
 =================================================  ==========================================================
+
+9.6 Upright banks
+-----------------
+
+Runs ``upright1`` and ``upright2`` placed the banks upright (section 3), took
+the design through the clock tree and judged it at global route. They differ
+in where the coordinate unit, the lanes and the output row lie: east of the
+bank group in ``upright1``, in the channel in ``upright2``. The following
+table gives their figures. Setup is at SS and hold at FF in ps, both in the
+functional mode, and hold buffers are a share of the standard-cell area.
+
+======================================  ================  ================
+Figure                                  upright1          upright2
+======================================  ================  ================
+Channel width                           81.4 um           182.6 um
+Hold margin                             10 ps             6 ps
+Worst setup, placed                     -263.7            -334.7
+Total negative slack, placed            -94.6 ns          -145.7 ns
+Worst setup after the tree              -189.9            -168.3
+Worst hold after the tree               +3.4              -1.1
+Hold buffers after the tree             12,983, 6.72%     9,411, 4.97%
+SLVT share after the tree               2.68%             2.66%
+Clock insertion at SS, mean             527.2             478.2
+Clock skew at SS                        160.8             169.6
+Global route overflow                   3, then 0         0
+======================================  ================  ================
+
+In ``upright1`` every overflowing gcell lay over the east pair, where the
+span sequencer's traffic to the coordinate unit crossed both banks on M6,
+the only horizontal layer over a bank. With M6's routing adjustment at 0.15
+the same database routed without overflow after 18 extra iterations. In
+``upright2`` the east pair carries only its outer bank's nets, and the
+overflow of the first iterations moved to the west pair, which carries the
+outer west bank's nets and the control units' traffic into the channel.
+Placed timing is worse in ``upright2``, on the RTL's own paths from the
+control region into the channel: the line list query into the span
+sequencer, the epoch compare and the synchronized reset's fan-out. The flow
+keeps the ``upright2`` floorplan. The clock tree misses its skew target in
+both runs, because TritonCTS builds the clock gates a tree of their own and
+delays the registers' tree to match it. The tree remains open, with the
+runs' records giving the detail.
+

@@ -28,6 +28,7 @@ rename sdc_set_driving_cell set_driving_cell
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/dwp_$corner.spef
+file delete $::env(DESIGN_NAME).totCap
 read_spef $views/dwp_$corner.spef
 
 report_worst_slack -max -digits 1

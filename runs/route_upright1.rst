@@ -2,9 +2,9 @@
 .. route_upright1.rst   Upright banks in two pairs around the channel
 .. ============================================================================
 
-====================================================
+======================================================
 Run upright1: upright banks, placement to global route
-====================================================
+======================================================
 
 The turned banks of the earlier floorplan had no pin access (DRT-0073), and
 ASAP7 allows no quarter turn of a macro in any case. Run ``upright1`` placed
@@ -12,16 +12,20 @@ the banks upright in two mirrored pairs with the register file channel
 between them, the control units west of the group and the coordinate unit,
 lanes and output row east of it (Physical Design, section 3). It used the
 RTL of commit 17295fd (90,483 cells, the synthesis of run ``rtl4``) and the
-outline of 441.288 x 88.29 um. The commands were::
+outline of 441.288 x 88.29 um. The commands were, with ``SNAP`` a folder
+holding that commit's ``rtl/``, ``design.json`` and crossing constraints
+beside links to ``flow/``, ``scripts/`` and the other constraints::
 
-    make -C flow synth floorplan place FLOW_VARIANT=upright1
-    make -C flow groute FLOW_VARIANT=upright1
-    make -f /opt/orfs/flow/Makefile ... FLOW_VARIANT=upright1 cts
-    make -f /opt/orfs/flow/Makefile ... FLOW_VARIANT=upright1 .../5_1_grt.odb
+    make -C flow ROOT=$SNAP WORK_HOME=build/flow FLOW_VARIANT=upright1 NUM_CORES=8 synth
+    make -C flow ROOT=$SNAP WORK_HOME=build/flow FLOW_VARIANT=upright1 NUM_CORES=8 floorplan
+    make -C flow ROOT=$SNAP WORK_HOME=build/flow FLOW_VARIANT=upright1 NUM_CORES=8 place
+    (cd $SNAP && make -f /opt/orfs/flow/Makefile DESIGN_CONFIG=$SNAP/flow/config.mk \
+      WORK_HOME=build/flow DESIGN_JSON=$SNAP/design.json FLOW_VARIANT=upright1 \
+      NUM_CORES=8 DONT_USE_CELLS="..." TARGET)
 
-with ``ROOT`` pointed at a copy of that commit's ``rtl/``, ``design.json``
-and crossing constraints, so that RTL edits made meanwhile did not start a
-new synthesis, and ``NUM_CORES=8``.
+with ``TARGET`` each of ``run RUN_SCRIPT=flow/groute.tcl`` (on four threads),
+``cts`` and ``results/asap7/dwp/upright1/5_1_grt.odb`` in turn. The copy kept
+RTL edits made meanwhile from starting a new synthesis.
 
 Placement and bank access
 =========================
@@ -38,7 +42,9 @@ into the span sequencer (-263.7 ps), the retirement walk (-196.9 ps) and the
 projection's last add (-125.1 ps). The epoch compare into the register file
 fell from -286.3 to -51.6 ps, since the file now sits beside the fill path.
 A global route of the placed design with ideal clocks ended without
-overflow, and the router's pin access analysis found an access point on
+overflow after 18 extra iterations (766,772 um of wire, worst setup
+-451.4 ps and hold -7.9 ps with its parasitics, the clock net routed as a
+signal), and the router's pin access analysis found an access point on
 every one of the 1,064 connected bank pins::
 
     Bank pin access: every one of 1064 connected bank pins has an access point.
@@ -91,8 +97,8 @@ none later.
 Two changes followed. ``flow/pre_groute.tcl`` gives M6 a capacity
 reduction of 0.15 in place of the platform's 0.25, because no cell pins
 compete for M6 over a bank. Global route of the same database then ended
-without overflow after 18 extra iterations (18.4 minutes, with 8.2 minutes
-of pin access before it)::
+without overflow after 18 extra iterations and 832,896 um of wire (18.4
+minutes, with 8.2 minutes of pin access before it)::
 
     M6              767843        146116           19.03%             0 /  0 /  0
     Total          5467089       1130652           20.68%             0 /  0 /  0
@@ -118,16 +124,24 @@ Global route overflow, tree built      not run           3, then 0 with M6
 
 The following table gives the time of each stage on eight threads.
 
-===========================  ==========  ===========
-Stage                        Wall min    Peak GB
-===========================  ==========  ===========
-Synthesis                    7.5         0.7
-Floorplan                    17.9        1.3
-Placement with both checks   21.8        2.6
-Global route trial           30.5        2.5
-Clock tree and repair        30.2        2.2
-Global route                 24.8        2.7
-===========================  ==========  ===========
+====================================  ==========  ===========
+Stage                                 Wall min    Peak GB
+====================================  ==========  ===========
+Synthesis                             7.5         0.7
+Floorplan                             17.9        1.3
+Placement with both checks            21.8        2.6
+Global route trial, four threads      30.5        2.5
+Clock tree and repair                 30.2        2.2
+Global route, M6 at 0.25              24.8        2.7
+Global route, M6 at 0.15, stopped     107         3.3
+====================================  ==========  ===========
+
+The second global route spent 8.2 minutes in pin access, 18.4 in the route
+and over an hour in the incremental repair, most of it on 2,486 hold
+endpoints that global-route parasitics opened again (worst -71.7 ps, on scan
+links, down to -51.9 ps and TNS -0.25 ns). It was stopped in the antenna
+repair that follows, after 107 minutes, so no repaired database was
+written.
 
 The floorplan's 17.9 minutes were mostly the region area search of
 ``flow/macros.tcl``, which read the driver list of the scan enable once for

@@ -85,6 +85,24 @@ that the stage was not reached or the figure does not apply.
      - -
      - 89,485 cells
      - ``place_rtl4.rst``
+   * - upright1, first upright banks (RTL of commit 17295fd)
+     - global route (stopped in hold repair)
+     - -263.7 placed, -189.9 after the tree
+     - -52.1 ns after the tree
+     - 3.4 after the tree
+     - 3, then 0
+     - -
+     - 12,983 hold buffers (6.72%)
+     - ``route_upright1.rst``
+   * - upright2, units in the channel (RTL of commit 17295fd)
+     - global route (no repair)
+     - -334.7 placed, -168.3 after the tree
+     - -37.2 ns after the tree
+     - -1.1 after the tree
+     - 0
+     - -
+     - 9,411 hold buffers (4.97%)
+     - ``route_upright2.rst``
    * - rtl5, upright banks, second RTL fixes
      - global route (stopped in hold repair)
      - -139.0 placed, -35.5 routed

@@ -126,5 +126,20 @@ expect_also clock_delayed \
   "slow: clk insertion delay .* at axi_valid_reg/CLK is over 377.2 ps" \
   "AXI4 port sink axi_valid_reg/CLK lies +[0-9.]* ps from the mean clk arrival"
 
+# ----------------------------------------------------------------------------
+# Floorplan check: the placed design with one bank given a quarter turn
+# ----------------------------------------------------------------------------
+results=${PLACED_RESULTS:-build/flow/results/asap7/dwp/${FLOW_VARIANT:-base}}
+turned=$(pwd)/$build/turned_bank.odb
+if CASE_INPUT=$results/3_place.odb CASE_OUTPUT=$turned \
+     openroad -no_splash -exit tests/cases/floorplan/turn_bank.tcl \
+     > "$build/floorplan_case.log" 2>&1 && [ -f "$turned" ]; then
+  expect_failure floorplan_turned "is R90, a quarter turn" \
+    python3 scripts/check_floorplan.py --results "$results" --config flow/config.mk --placed "$turned"
+else
+  echo "FAIL floorplan_turned: the case could not be built from $results/3_place.odb (see $build/floorplan_case.log)"
+  failures=$((failures + 1))
+fi
+
 echo "$([ $failures -eq 0 ] && echo PASS || echo FAIL): check self-tests, $failures failures"
 [ $failures -eq 0 ]

@@ -47,13 +47,19 @@ budgets.
 4 Clocks, resets and modes
 ==========================
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through
-two-stage synchronizers inside the block. Either can be asserted alone. The
-effect of each is given in the Conesus-DWP Interface document, section 4.3.
-Note that the read epoch covers one reset. A second core reset, or a
-``presetn`` after a core reset, while bursts from before the first are still
-outstanding at the NoC can let a stale beat into a new job, so the SoC must
-allow the NoC's longest read latency between such resets.
+``rst_n`` and ``presetn`` are asserted asynchronously at two-stage
+synchronizers inside the block, and each internal reset then asserts and
+releases on a clock edge. Either can be asserted alone, at any time and any
+number of times, and the block keeps an offered read address and drains
+every outstanding burst across a core reset. The effect of each is given in
+the Conesus-DWP Interface document, section 4.3.
+
+The power-on reset is both ports low together. It must last at least 4
+``clk`` cycles with ``clk`` running, and it must be applied only together
+with the NoC's own reset, because it clears the read port stage and its
+count of outstanding bursts. Outside power-on the SoC must never hold both
+resets low together, and must not assert one within a ``clk`` period of
+releasing the other.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied low. In scan
 shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and

@@ -27,9 +27,9 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Bank pin access
 # ----------------------------------------------------------------------------
-# The turned banks' M4 pins stand across the M4 tracks, so they can only be
-# reached by a via from M5. The router's own pin access analysis must find
-# an access point on every bank signal pin. It stops at the first instance
+# The banks' M4 pins sit on their edge under the macro's M4 obstruction.
+# The router's own pin access analysis must find an access point on every
+# bank signal pin. It stops at the first instance
 # without one, so the pins it names are the first of their bank.
 utl::teeStringBegin
 set failed [catch {pin_access} message]

@@ -460,6 +460,16 @@ table above gives. Earlier benches also passed the ``random`` run with
 seeds 3 to 12, and the reset, ``apb`` and ``fill_latency`` runs at clock
 periods of 0.5 and 2.0 ns. These were not repeated on the present bench.
 
+Two of the newer reset checks were tried on a changed copy of the RTL of
+commit 88ad0ee, with the ``core_reset`` run alone. With ``out_valid`` no longer
+gated by the registered core reset, the run stopped with ``BENCH FAIL
+m_axi_rready or out_valid high while the core is in reset``. With the AR
+port stage taking a new address at the edge the core enters reset, the run
+passed, because no address was ready to issue at that edge, so the check
+that ``m_axi_arvalid`` never rises in reset has not been seen to fail. The
+check that a waiting address is taken in reset has not been tried on a bad
+input either.
+
 6 Limits
 ========
 

@@ -56,3 +56,30 @@ SLVT share             1.1%            0.6%            0.0%
 
 The run went through placement only. Its floorplan differs from that of
 run rtl5, so the gain is not the RTL's alone.
+
+Clock tree
+==========
+
+The tree of run rtl6 was built by the flow of commit abc6494 (hold margin
+6 ps) on 4 threads in 30 minutes, with parasitics estimated from placement.
+Timing repair after the tree gave::
+
+    before repair   worst slack max -254.2   worst slack min -124.8
+    after repair    worst slack max   -0.6   worst slack min    5.7
+    tns max -1.0
+    [INFO RSZ-0032] Inserted 11734 hold buffers.
+
+``scripts/check_cells.py`` and ``scripts/check_clock_tree.py`` on the tree
+printed::
+
+    SLVT cells               812         0.79 %   limit 28.0 %
+    hold buffers           11734        855.4 um2    6.05 %   limit under 8.0 %
+    FAIL slow: clk skew 130.9 ps is over 47.2 ps (u_planner.u_corner_project.multiplier[5]_reg/CLK 442.5 to u_banks.bank_3.u_ram/clk 573.3)
+    FAIL slow: clk insertion delay 573.3 ps at u_banks.bank_3.u_ram/clk is over 377.2 ps
+    FAIL slow: AXI4 port sink bank_write_data[511]_reg/CLK lies +57.2 ps from the mean clk arrival, beyond 47.2 ps
+
+Setup is met within a picosecond once the tree is in and Vt is swapped on
+the failing paths, and the hold buffers stay under their cap. The skew of
+131 ps is still nearly three times the project's budget, and the hold
+buffers that it costs (6.05% of the cell area) leave little room for the
+further hold repair that routed parasitics will bring, as run rtl5 showed.

@@ -113,11 +113,11 @@ that the stage was not reached or the figure does not apply.
      - 85,310 cells
      - ``place_rtl5.rst``
    * - rtl6, third RTL fixes
-     - placement
-     - -23.1
-     - -318
-     - -12.8
+     - clock tree
+     - -23.1 placed, -0.6 after the tree
+     - -318 placed, -1.0 after the tree
+     - -12.8 placed, 5.7 after the tree
      - -
      - -
-     - 88,492 cells
+     - 88,492 cells placed; 11,734 hold buffers (6.05%)
      - ``place_rtl6.rst``

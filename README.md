@@ -22,8 +22,9 @@ The following table gives each target against its measured figure and the
 run that gave it. Bench, coverage and mutant figures come from the RTL of
 commit 75f94ab (the bench of commit c9863f5). Placement figures come from run
 rtl6 (`runs/place_rtl6.rst`), the RTL of commit 75f94ab on the flow of
-commit 1d8ca0b, and tree and global-route figures from run rtl5
-(`runs/place_rtl5.rst`), the RTL of commit 55e0c67. No run has reached
+commit 1d8ca0b, whose tree was built by the flow of commit abc6494, and
+global-route figures from run rtl5 (`runs/place_rtl5.rst`), the RTL of
+commit 55e0c67. No run has reached
 detailed route, so nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
@@ -32,11 +33,11 @@ detailed route, so nothing is signed off.
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
 | Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -23.1 ps, 39 endpoints | rtl6 | met |
-| Core clock at SS | 943 ps, slack >= 0 | -39.3 ps after the tree, -35.5 ps at global route | rtl5 | open |
-| Hold at FF | slack >= 0 | -105.5 ps at global route, repair stopped | rtl5 | open |
-| SLVT share | at most 28% of cells | 0.0% placed | rtl6 | met so far |
-| Hold buffers | under 8% of cell area | 4.97% after the tree | upright2 (`runs/route_upright2.rst`) | met so far |
-| Clock skew | project budget 47.2 ps | 140.1 ps at SS | rtl5 | open |
+| Core clock at SS | 943 ps, slack >= 0 | -0.6 ps after the tree (placement parasitics); rtl5 read -35.5 ps at global route | rtl6, rtl5 | open |
+| Hold at FF | slack >= 0 | 5.7 ps after the tree; rtl5 read -105.5 ps at global route, repair stopped | rtl6, rtl5 | open |
+| SLVT share | at most 28% of cells | 0.79% after the tree | rtl6 | met so far |
+| Hold buffers | under 8% of cell area | 6.05% after the tree | rtl6 | met so far |
+| Clock skew | project budget 47.2 ps | 130.9 ps at SS | rtl6 | open |
 | Starting utilization | 48% | 48.0% | rtl6 | met |
 | Outline | 5:1 | 441.29 x 88.29 um core | rtl6 | met |
 | Macro orientation | R0, R180, MX or MY | R0 and MY | rtl6 | met |
@@ -60,10 +61,10 @@ cases are entered as R1 to R6 in `doc/design_review.rst`: a core reset now
 keeps an offered read address, counts bursts across any number of resets,
 and every internal reset asserts on a clock edge.
 
-Open: the clock tree has 140 ps of skew at SS, three times the project's
-budget, which brings over 9,000 hold buffers and left hold at -105.5 ps at
-global route in run rtl5, so no run has reached detailed route, GDS or a
-full sign-off run. `scan_en` still reaches the router unbuffered (14,267
+Open: the clock tree has 131 ps of skew at SS, nearly three times the
+project's budget, which brings over 11,000 hold buffers and left hold at
+-105.5 ps at global route in run rtl5, so no run has reached detailed
+route, GDS or a full sign-off run. `scan_en` still reaches the router unbuffered (14,267
 pins). Every check that needs a routed database stands in
 `signoff/pending`. The cell count is about 1.8 times the estimate. Mutant
 survivors 105 and 91 still need tests. The RTL is not frozen.

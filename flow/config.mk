@@ -97,6 +97,10 @@ export HOLD_SLACK_MARGIN      = 6
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and the platform names no
+# diode cell, so the stock antenna repair has nothing to act on. It ran for
+# over 25 minutes at global route in runs upright1 and upright2.
+export SKIP_ANTENNA_REPAIR    = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(DWP_FLOW)/pre_groute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(DWP_FLOW)/post_groute.tcl
 

@@ -83,3 +83,26 @@ the failing paths, and the hold buffers stay under their cap. The skew of
 131 ps is still nearly three times the project's budget, and the hold
 buffers that it costs (6.05% of the cell area) leave little room for the
 further hold repair that routed parasitics will bring, as run rtl5 showed.
+
+Global route
+============
+
+Global route of the rtl6 tree ran on 8 threads with the incremental repair
+and the antenna repair skipped, to judge the routing alone: 12 minutes of
+pin access and 12 of routing (26 minutes for the stage, 3.1 GB). It ended
+with no overflow::
+
+    Total          5455771       1107011           20.29%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 817141 um
+
+On global-route parasitics, with no repair, the design read::
+
+    worst slack max -109.6
+    worst slack min -40.8
+    tns max -3588.9
+
+Setup lost about 109 ps and hold about 47 ps against the figures after the
+tree, which rested on the M5 wire model for the clock and on placement
+estimates for the data nets. This is the repair that the global-route stage
+must make before detailed routing, and run rtl5 showed that it does not
+converge while the tree's skew stands at 130 ps. No detailed route was run.

@@ -113,11 +113,11 @@ that the stage was not reached or the figure does not apply.
      - 85,310 cells
      - ``place_rtl5.rst``
    * - rtl6, third RTL fixes
-     - clock tree
-     - -23.1 placed, -0.6 after the tree
-     - -318 placed, -1.0 after the tree
-     - -12.8 placed, 5.7 after the tree
-     - -
+     - global route (no repair)
+     - -23.1 placed, -0.6 after the tree, -109.6 routed
+     - -318 placed, -1.0 after the tree, -3,589 routed
+     - -12.8 placed, 5.7 after the tree, -40.8 routed
+     - 0
      - -
      - 88,492 cells placed; 11,734 hold buffers (6.05%)
      - ``place_rtl6.rst``

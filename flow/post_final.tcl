@@ -7,9 +7,8 @@
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-foreach corner $::env(CORNERS) {
-  puts "Corner $corner"
-  report_worst_slack -max -digits 1 -corner $corner
-  report_worst_slack -min -digits 1 -corner $corner
-  report_tns -digits 1
-}
+# report_worst_slack takes no corner here, so the worst path of each check
+# is reported at its own corner.
+report_checks -path_delay max -corner slow -group_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 1 -format end -digits 1
+report_tns -digits 1

@@ -8,5 +8,3 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_worst_slack -max -digits 1 -corner slow
-report_worst_slack -min -digits 1 -corner fast

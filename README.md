@@ -33,8 +33,8 @@ detailed route, so nothing is signed off.
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
 | Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -23.1 ps, 39 endpoints | rtl6 | met |
-| Core clock at SS | 943 ps, slack >= 0 | -0.6 ps after the tree (placement parasitics); rtl5 read -35.5 ps at global route | rtl6, rtl5 | open |
-| Hold at FF | slack >= 0 | 5.7 ps after the tree; rtl5 read -105.5 ps at global route, repair stopped | rtl6, rtl5 | open |
+| Core clock at SS | 943 ps, slack >= 0 | -0.6 ps after the tree (placement parasitics), -109.6 ps at global route before repair | rtl6 | open |
+| Hold at FF | slack >= 0 | 5.7 ps after the tree, -40.8 ps at global route before repair; rtl5's repair there stopped at -105.5 ps | rtl6, rtl5 | open |
 | SLVT share | at most 28% of cells | 0.79% after the tree | rtl6 | met so far |
 | Hold buffers | under 8% of cell area | 6.05% after the tree | rtl6 | met so far |
 | Clock skew | project budget 47.2 ps | 130.9 ps at SS | rtl6 | open |
@@ -42,7 +42,7 @@ detailed route, so nothing is signed off.
 | Outline | 5:1 | 441.29 x 88.29 um core | rtl6 | met |
 | Macro orientation | R0, R180, MX or MY | R0 and MY | rtl6 | met |
 | Cell count | about 50,000 (estimate) | 88,492 placed | rtl6 | over the estimate |
-| Global route | no overflow | 0 | rtl5 | met |
+| Global route | no overflow | 0 (817 mm of wire) | rtl6, rtl5 | met |
 | Bank pin access | every pin reachable | every pin has an access point | rtl5 | met |
 | Static IR drop | at most 3% per rail | not yet run | | open |
 | Testbench | every run passes | 12 of 12, 36.9 s | bench | met |

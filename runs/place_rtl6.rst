@@ -106,3 +106,9 @@ tree, which rested on the M5 wire model for the clock and on placement
 estimates for the data nets. This is the repair that the global-route stage
 must make before detailed routing, and run rtl5 showed that it does not
 converge while the tree's skew stands at 130 ps. No detailed route was run.
+
+The stage's own hook then stopped on ``report_worst_slack -corner``
+(STA-0562, an option this OpenSTA does not have) before the database was
+written. With the option dropped (commit b855221), the stage was
+run again and wrote ``5_1_grt.odb`` in 25 minutes with the same
+congestion report and slack.

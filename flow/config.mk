@@ -22,7 +22,11 @@ ifneq ($(firstword $(DWP_SOURCES)),ok)
 endif
 export VERILOG_FILES = $(wordlist 2,$(words $(DWP_SOURCES)),$(DWP_SOURCES))
 
-export SDC_FILE      = $(DWP_ROOT)/constraints/dwp_func.sdc
+# The flow builds against dwp_flow.sdc: the functional constraints with the
+# scan enable left free, so that shift paths get hold repair and scan_en is
+# buffered. Sign-off reads the two mode files.
+export SDC_FILE      = $(DWP_ROOT)/constraints/dwp_flow.sdc
+export DWP_FLOW_SDC  = $(DWP_ROOT)/constraints/dwp_flow.sdc
 export DWP_FUNC_SDC  = $(DWP_ROOT)/constraints/dwp_func.sdc
 export DWP_SHIFT_SDC = $(DWP_ROOT)/constraints/dwp_shift.sdc
 
@@ -101,6 +105,9 @@ export HOLD_SLACK_MARGIN      = 6
 # diode cell, so the stock antenna repair has nothing to act on. It ran for
 # over 25 minutes at global route in runs upright1 and upright2.
 export SKIP_ANTENNA_REPAIR    = 1
+# The stock repair after global route has no bound on its hold pass; the
+# hook runs the same repairs with bounds (post_groute.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(DWP_FLOW)/pre_groute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(DWP_FLOW)/post_groute.tcl
 

@@ -76,13 +76,21 @@ foreach {inst_name net_name} $::dwp_macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+# Early leaves of the core clock are delayed towards the late ones, with the
+# macros already on their leaves (clock_balance.tcl).
+source $::env(DWP_FLOW)/clock_balance.tcl
+::dwp_balance_clock clk
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival at the registers, which only
 # exists once the tree is built, so the SDC is read again here. ORFS has
 # unset SDC_FILE by this stage.
 set ::clock_tree_built 1
-read_sdc $::env(DWP_FUNC_SDC)
+read_sdc $::env(DWP_FLOW_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

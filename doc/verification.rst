@@ -112,7 +112,7 @@ comparison and the end-of-job checks of section 2.1.
      - Interface 4.1
    * - ``arvalid`` and its payload hold until accepted, across resets too
      - Interface 4.2
-   * - No address rises after the entry edge E2 while ``rst_n`` is low
+   * - No address rises at or after the entry edge E2 while ``rst_n`` is low
      - Interface 4.3
    * - No address is offered while a stale burst has not returned its last beat
      - Interface 4.3
@@ -184,7 +184,7 @@ table. The last column gives the design review findings that a run covers.
      - SLVERR and DECERR beats (AXI_ERROR, ERROR and ``irq`` under each enable), EXOKAY taken as OKAY, START clearing AXI_ERROR, a scale-2.5 job wholly refused, a bird's-eye job with 42 of 64 tiles refused, and a perspective job with 33 groups under the window rule
      - L3
    * - ``+test=core_reset``
-     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced and ``rst_n`` through a job in test mode
+     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` just after ``arready`` rises with more bursts queued, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced and ``rst_n`` through a job in test mode
      - L1, L2, R3 to R6
    * - ``+test=apb_reset``
      - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job, and ``presetn`` through a job in test mode
@@ -193,7 +193,7 @@ table. The last column gives the design review findings that a run covers.
      - Address bits 1:0 ignored, read-back masks, byte strobes, every error response of Interface section 3.2, the limits of section 3.3, START without its strobe, START with ABORT, ABORT while idle, job registers frozen while BUSY, ABORT with a row held by the stream, W1C and the enable mask
      - 
    * - ``+test=cache``
-     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, the same after an ABORT with every way of the set referenced, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), evictions under back-pressure and jitter, five blocks of a set in each of three tile rows, four jobs whose tile rows share one source band, every line of the cache under eviction pressure with its reads counted, and evictions in every set
+     - Eight tiles outstanding with the stream stalled, an eviction followed at once by a lookup of the evicted block, the same after an ABORT with every way of the set referenced, a burst paused on an unused padded block across the last retirement and the job end, lookups that hit filling lines (300-cycle latency), evictions under back-pressure and jitter, five blocks of a set in each of three tile rows, four jobs whose tile rows share one source band, every line of the cache under eviction pressure with its reads counted, every set met by a miss while all four of its ways are referenced, and evictions in every set
      - L4, L5
    * - ``+test=vectors``
      - The four jobs of the reference model's vector files, including a plane that wraps at 2^40 and the extrapolated last group of section 3.3
@@ -268,6 +268,26 @@ up keeps its block and saves a read, and a line that loses its count early
 is evicted while referenced, which changes the reads and, while its tile
 still needs the block, the pixels.
 
+The every-set case makes a lookup miss in each of the 64 sets while all four
+ways of the set are referenced. Two jobs of 12x9 tiles over a 67x12-block
+plane map x to 2.28x + 0.5y + c and y to 0.5y + 10.4, with c of 11.0 in the
+first and 2.7 in the second. A tile steps 4.56 block columns, and each tile
+row moves the box down one block row, to block rows ty + 1 and ty + 2, and
+half a block column to the right. The first lookup of a tile that finds no
+free way therefore falls in a different set from tile to tile and from one
+tile row to the next. The stream is ready 10% of the time. The bench follows
+the line rules as in the every-line case, and the set-up fails unless each
+job has no ambiguous miss and, in every set, a miss that waits with all four
+ways referenced and is then given a way other than way 3, so that way 3 is
+held by a younger tile than the one that retires first. Each block must be
+read exactly as often as the rules give. A line whose count reads zero while
+it is referenced is taken at once by such a miss, before the retirement that
+the rules wait for, and the tile that still needs its block is given the new
+block's data. Which lines lose a block that a tap still uses depends on the
+offset c. With the first job alone, changed copies of the RTL with the count
+of lines 31, 107, 179, 215 and 251 held at zero still passed the ``cache``
+run, and the second job was added for them.
+
 3.2 Reset cases
 ---------------
 
@@ -307,6 +327,15 @@ while the core is in reset, once STATUS reads CORE_RESET alone, because job
 registers stay frozen until the APB side has seen BUSY fall. In both passes
 the stale burst is answered, its beats are taken after the release, and the
 next job, started at once, must be exact.
+
+``rst_n`` after a handshake. ``arready`` is held low for 80 cycles after a
+job's first address is offered, so that more bursts queue behind it.
+``rst_n`` then falls 0.3 ns after the edge at which ``arready`` rises, so the
+address is taken at E1 and the next burst is ready for the AR port stage at
+E2. Interface section 4.3 gives E1 as the last rise of ``m_axi_arvalid``, and
+the global check fails on a rise at E2 or later while ``rst_n`` is low. The
+set-up requires exactly one burst taken around the entry, and the next job,
+programmed in reset and started after the release, must be exact.
 
 ``rst_n`` in mid-row. A 2x1-tile job is reset after 3, 7, 11 and 15 rows, at
 different phases of the row, with ``out_ready`` high, so that spans are in the
@@ -415,6 +444,31 @@ runs took 36.9 s by the simulator's own wall-clock lines (``workload``
 15.3 s, ``cache`` 5.1 s, ``core_reset`` 3.4 s, ``apb_reset`` 0.9 s), and
 the new cases add about 1.2 s of it.
 
+The every-set case of section 3.1 and the handshake case of section 3.2 were
+then added. The following table compares the two benches, each run once with
+``signoff run signoff/dwp.toml --only lock,design,bench`` on the present RTL,
+in which all twelve runs passed both times. The times are the simulator's own
+wall-clock lines and the total is the sign-off command's simulation time.
+
+========================  ===========  ===========  ==========  ==========
+Run                       Cycles       Cycles       Before, s   Now, s
+                          before       now
+========================  ===========  ===========  ==========  ==========
+``cache``                 100,293      144,810      7.20        8.46
+``core_reset``            87,652       89,932       3.27        4.26
+``workload``              208,914      208,914      13.84       18.31
+All twelve runs                                     32.81       38.95
+========================  ===========  ===========  ==========  ==========
+
+The two new jobs add 44,517 cycles to ``cache``, about 1.3 s at the speed of
+the ``workload`` run before. The rest of the rise is the load of the machine,
+which also slowed ``workload`` by 4.5 s on the same cycles, so the margin to
+the 40 s allowed for all runs is small on a busy machine. The ``random``,
+``border`` and ``vectors`` runs, which draw random numbers in the responder,
+now simulate slightly different cycle counts (49,561 against 54,333 for
+``random +seed=1``). The responder's address block was restructured for the
+handshake case, which is the likely cause, but it was not traced further.
+
 The ``workload`` run simulates nearly the same cycles in both columns
 (208,914 against 208,787), so most of its change from 9.25 to 12.84 s is the
 load of the shared machine. The new ``core_reset`` and ``cache`` cases add
@@ -460,15 +514,40 @@ table above gives. Earlier benches also passed the ``random`` run with
 seeds 3 to 12, and the reset, ``apb`` and ``fill_latency`` runs at clock
 periods of 0.5 and 2.0 ns. These were not repeated on the present bench.
 
-Two of the newer reset checks were tried on a changed copy of the RTL of
-commit 88ad0ee, with the ``core_reset`` run alone. With ``out_valid`` no longer
-gated by the registered core reset, the run stopped with ``BENCH FAIL
-m_axi_rready or out_valid high while the core is in reset``. With the AR
-port stage taking a new address at the edge the core enters reset, the run
-passed, because no address was ready to issue at that edge, so the check
-that ``m_axi_arvalid`` never rises in reset has not been seen to fail. The
-check that a waiting address is taken in reset has not been tried on a bad
-input either.
+Two reset checks of the AR port stage had not been seen to fail. They were
+tried on changed copies of the present RTL, kept in a build folder and built
+by hand with Verilator 5.046 from the same sources and macro models as the
+sign-off bench, with the ``core_reset`` run alone. The following table gives
+each copy and its first failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Check
+     - Changed copy
+     - First failure
+   * - ``m_axi_arvalid`` never rises while the core is in reset
+     - ``dwp_axi_port``: next-cycle reset term dropped from ``issue_ready``,
+       so the stage can load at E2
+     - ``BENCH FAIL m_axi_arvalid raised at edge E2 of the core reset``, in
+       the start-handshake sweep 81 cycles into START, and in the handshake
+       case with that sweep left out of a bench copy
+   * - A waiting address is taken during reset
+     - ``dwp_axi_port``: ``ar_valid`` cleared when the core reset asserts
+     - ``BENCH FAIL m_axi_arvalid withdrawn before m_axi_arready``. With that
+       check left out of a bench copy, ``BENCH FAIL core_reset: the waiting
+       address was not taken while the core was in reset``
+
+An earlier trial of the first copy passed. The check then judged E2 as a
+normal edge for the core and failed only on a rise at E3 or later, although
+Interface section 4.3 gives E1 as the last rise. The check now fails on a
+rise at E2 or later. The start-handshake sweep
+already reaches an address ready at E2, and the handshake case of section
+3.2 makes one by construction. The second check cannot fail alone on the
+full bench: the responder raises ``arready`` whenever ``m_axi_arvalid`` is
+high, so an address can only escape the handshake by being withdrawn, which
+the hold check stops first.
 
 6 Limits
 ========
@@ -704,15 +783,18 @@ left survivors 12, 29, 31, 91, 99, 101, 102 and 103. The reset, eviction and
 shared-band cases of sections 3.1 and 3.2 were written for them. A later run
 on the RTL with the port stage caught 27 of 30 and 15 of 20, with survivors
 12, 17, 29, 91, 100, 103, 104 and 105. The test-mode cases of section 3.2
-and the every-line case of section 3.1 were then added. They test behaviour
-at the ports that the specification requires, and none reads the design's
-internals.
+and the every-line case of section 3.1 were then added. The next run, on
+the same RTL, caught 28 of 30 and 17 of 20 and left survivors 12, 29, 91,
+104 and 105, and the every-set case of section 3.1 was written for 105.
+These cases test behaviour at the ports that the specification requires,
+and none reads the design's internals.
 
-The same command on the present bench and RTL took 1,123 s on three cores.
-It caught 28 of 30 mutants over all modules (93.3%) and 17 of 20 in control
-logic (85%), proved one equivalent and set 13 aside by its own rules. The
-following table lists the mutants that the new cases were written for and
-the verdict of this run.
+The same command on the present bench and RTL, with the every-set and
+handshake cases, took 707 s. It caught 28 of 30 mutants over all modules
+(93.3%) and 18 of 20 in control logic (90%), proved one equivalent and set
+13 aside by its own rules. The survivors are 12, 29, 91 and 104. The
+following table lists the mutants that the cases were written for and the
+verdict of this run.
 
 =========  ================================================  ==========================================
 Mutant     Change                                            Verdict
@@ -728,8 +810,8 @@ Mutant     Change                                            Verdict
            loses its count only together with a gain         once where the line rules give two reads
 104        ``dwp_axi_read``: beat counter not cleared by     survived, equivalent in function (below)
            ``rst_n``
-105        ``dwp_tag_lookup``: count of line 179             survived (below)
-           (set 44, way 3) held at zero
+105        ``dwp_tag_lookup``: count of line 179             caught by ``cache``: data of tile 0,4
+           (set 44, way 3) held at zero                      row 0 in the second every-set job
 =========  ================================================  ==========================================
 
 Survivor 12 cannot be seen at the ports. The lanes run with ``advance``
@@ -753,18 +835,18 @@ refused START, an aborted job or a ``presetn`` alone therefore reaches no
 lookup and no beat with a stale value, so these two mutants are equivalent
 in function.
 
-Survivor 105 shows only when a lookup misses in set 44 while line 179 is
+Mutant 105 shows only when a lookup misses in set 44 while line 179 is
 referenced and ways 0 to 2 are referenced as well. In the every-line case
 each miss that waits for a retirement is the first lookup of its tile to
 find no free way, and the lookups of the same tile that follow it find the
-way that retirement freed. Following the line rules over the four jobs, 212
-of the 256 lines meet a lookup with every lower way of their set and
-themselves referenced, but way 3 does so only in sets 0 to 4, 16 to 20, 32
-to 36 and 48 to 52, and line 179 is not among them. The same reasoning
-applies to the other 43 lines, so a count held at zero on any of them is
-not exercised by the case either. A case that puts way 3 of every set in
-that state needs boxes whose first block falls in each set in turn, and it
-was not written.
+way that retirement freed, so way 3 met such a miss only in sets 0 to 4, 16
+to 20, 32 to 36 and 48 to 52. The every-set case moves that first lookup
+through all 64 sets, with way 3 held by a younger tile than the one that
+retires first. A changed copy of the RTL whose count of one chosen line is
+held at zero was built by hand with Verilator and run with ``cache`` for
+each way-3 line. With the first every-set job alone, 59 of the 64 lines
+failed the run and lines 31, 107, 179, 215 and 251 passed. With both jobs
+all 64 failed, those five with wrong data in the second job.
 
 Survivor 91 stays a survivor. The edge rule of Specification section 2.4
 keeps the steps of an unrefused tile small, so only strong perspective puts

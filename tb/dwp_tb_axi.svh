@@ -39,6 +39,11 @@ bit     interleave_ids;
 bit     responder_hold;
 bit     arready_force_low;
 
+// Set by a run to hear of the next rise of arready, which is then taken at
+// the following edge.
+bit     arready_rise_armed;
+event   arready_rising;
+
 // The next slow_bursts bursts return after slow_latency cycles. Later bursts
 // of the same ID queue behind them, so the order is kept.
 int     slow_bursts;
@@ -88,6 +93,7 @@ function automatic void responder_defaults();
   interleave_ids      = 0;
   responder_hold      = 0;
   arready_force_low   = 0;
+  arready_rise_armed  = 0;
   slow_bursts         = 0;
   slow_latency        = 0;
   stall_block_armed   = 0;
@@ -198,12 +204,12 @@ always @(posedge clk) begin
   offered = m_axi_arvalid === 1'b1;
 
   // A new request rises only out of reset, and only once every burst from
-  // before the last core reset has returned its last beat. The entry edge is
-  // still a normal edge for the core, so a request may rise there.
+  // before the last core reset has returned its last beat. The last rise
+  // before a core reset is at E1, because the core reset asserts at E2.
   if (offered && !ar_waiting) begin
-    ar_offer_era = (rst_n_low_edges == RESET_ENTRY_EDGE) ? core_era - 1 : core_era;
-    if (rst_n_low_edges > RESET_ENTRY_EDGE)
-      fail("m_axi_arvalid raised while the core is in reset");
+    ar_offer_era = core_era;
+    if (rst_n_low_edges >= RESET_ENTRY_EDGE)
+      fail($sformatf("m_axi_arvalid raised at edge E%0d of the core reset", rst_n_low_edges));
     if (ar_offer_era == core_era && stale_outstanding() != 0)
       fail($sformatf("AR address %h offered with %0d bursts from before the core reset outstanding",
                      m_axi_araddr, stale_outstanding()));
@@ -231,8 +237,15 @@ always @(posedge clk) begin
 
   // arready rises only in the cycle after arvalid is seen, and falls after
   // each handshake
-  if (offered && m_axi_arready !== 1'b1 && !arready_force_low)
-    m_axi_arready <= percent(arready_percent);
+  if (offered && m_axi_arready !== 1'b1 && !arready_force_low) begin
+    bit ready;
+    ready = percent(arready_percent);
+    m_axi_arready <= ready;
+    if (ready && arready_rise_armed) begin
+      arready_rise_armed = 0;
+      -> arready_rising;
+    end
+  end
   else
     m_axi_arready <= 1'b0;
 end

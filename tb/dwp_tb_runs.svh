@@ -486,6 +486,7 @@ task automatic run_core_reset();
   logic [31:0] value;
   logic        old_epoch;
   longint      stale_before;
+  longint      reads_before;
   watchdog_ns = 900000.0;
 
   // job cut short with bursts outstanding and one partly returned
@@ -599,6 +600,33 @@ task automatic run_core_reset();
     if (stale_accepted == stale_before)
       fail("core_reset set-up: the address waiting at the reset was never taken");
   end
+
+  // rst_n just after the edge at which arready rises, with more bursts of
+  // the job queued behind the waiting one. The handshake is then at E1 and
+  // the next burst is ready to load at E2, where no address may rise.
+  read_latency      = 40;
+  arready_force_low = 1;
+  first = rotated_job(BASE_B, 30, 20, 3, 2, 16.0, 0.9, 8'h5C);
+  run_job(first);
+  while (m_axi_arvalid !== 1'b1)
+    @(posedge clk);
+  wait_clk(80);
+  reads_before       = reads.size();
+  arready_rise_armed = 1;
+  arready_force_low  = 0;
+  @(arready_rising);
+  enter_core_reset(0.3);
+  if (reads.size() != reads_before + 1)
+    fail($sformatf("core_reset set-up: %0d bursts taken around E1, expected one", reads.size() - reads_before));
+  note($sformatf("core_reset: rst_n after arready rose, burst taken at cycle %0d", reads[reads.size() - 1].cycle));
+  wait_clk(20);
+  repeat (5) @(posedge pclk);
+  apb_expect(REG_STATUS, STATUS_CORE_RESET);
+  second = rotated_job(BASE_A, 40, 30, 2, 2, -6.0, 1.0, 8'h5D);
+  program_job(second);
+  leave_core_reset(0.35);
+  start_after_reset(second, "core_reset handshake at E1");
+  finish_job("core_reset handshake at E1");
 
   // rst_n while rows stream out, at several phases of a row, and the same
   // job again at once
@@ -999,12 +1027,14 @@ endfunction
 int pressure_reads [longint];
 int pressure_ambiguous;
 int pressure_ways;
+int pressure_full_sets;
 
 function automatic void plan_pressure_reads(job_t job);
   longint way_block [64][4];
   int     way_user [64][4];
   bit     way_valid [64][4];
   bit     way_pressed [64][4];
+  bit     set_full [64];
   tile_t  tile;
   longint key;
   int     set;
@@ -1015,12 +1045,15 @@ function automatic void plan_pressure_reads(job_t job);
   pressure_reads.delete();
   pressure_ambiguous = 0;
   pressure_ways      = 0;
+  pressure_full_sets = 0;
   retired            = 0;
-  for (int s = 0; s < 64; s++)
+  for (int s = 0; s < 64; s++) begin
+    set_full[s] = 0;
     for (int w = 0; w < 4; w++) begin
       way_valid[s][w]   = 0;
       way_pressed[s][w] = 0;
     end
+  end
   for (int t = 0; t < job.tiles_x * job.tiles_y; t++) begin
     plan_tile(job, t % job.tiles_x, t / job.tiles_x, tile);
     if (t - retired >= 8)
@@ -1045,6 +1078,8 @@ function automatic void plan_pressure_reads(job_t job);
           if (!way_valid[set][w])
             choice = w;
         if (choice < 0) begin
+          bit waited;
+          waited = 0;
           do begin
             settled = -1;
             for (int w = 3; w >= 0; w--)
@@ -1053,9 +1088,17 @@ function automatic void plan_pressure_reads(job_t job);
                 if (way_user[set][w] != retired - 1)
                   settled = w;
               end
-            if (choice < 0)
+            if (choice < 0) begin
               retired++;
+              waited = 1;
+            end
           end while (choice < 0);
+
+          // all four ways referenced, and way 3 not the one set free
+          if (waited && choice != 3 && !set_full[set]) begin
+            set_full[set] = 1;
+            pressure_full_sets++;
+          end
           if (settled >= 0 && settled != choice)
             pressure_ambiguous++;
           if (!way_pressed[set][choice])
@@ -1068,6 +1111,16 @@ function automatic void plan_pressure_reads(job_t job);
       end
   end
 endfunction
+
+task automatic check_pressure_reads(string what);
+  int count;
+  foreach (pressure_reads[key]) begin
+    count = reads_of_block(job_count, int'(key % 1024), int'(key / 1024));
+    if (count != pressure_reads[key])
+      fail($sformatf("%s: block %0d,%0d read %0d times, expected %0d", what, key % 1024, key / 1024,
+                     count, pressure_reads[key]));
+  end
+endtask
 
 task automatic run_cache();
   job_t  job;
@@ -1226,10 +1279,32 @@ task automatic run_cache();
                      band, pressure_ambiguous, pressure_ways));
     run_job(job);
     finish_job($sformatf("cache every line, band %0d", band));
-    foreach (pressure_reads[key])
-      if (reads_of_block(job_count, int'(key % 1024), int'(key / 1024)) != pressure_reads[key])
-        fail($sformatf("cache every line: block %0d,%0d read %0d times, expected %0d", key % 1024, key / 1024,
-                       reads_of_block(job_count, int'(key % 1024), int'(key / 1024)), pressure_reads[key]));
+    check_pressure_reads("cache every line");
+  end
+
+  // Every set full. The box moves 4.56 block columns a tile and one block
+  // row a tile row, and y shears x by half a pixel a row, so the first
+  // lookup that finds all four ways referenced falls in a different set from
+  // tile to tile. In each job every set meets such a miss with way 3 held by
+  // a younger tile than the one that retires first. A line that reads as
+  // free while referenced is then taken early and its block is lost to a
+  // tile that still needs it. Which lines lose a used block depends on the
+  // x offset, and each offset covers way-3 lines that the other misses.
+  ready_percent = 10;
+  for (int pass = 0; pass < 2; pass++) begin
+    job = make_job(BASE_B, 67, 12, 67, 12, 9, 8'hE5 + 8'(pass), ATTR);
+    job.h[0] = q16(2.28);
+    job.h[1] = q16(0.5);
+    job.h[2] = q16(pass ? 2.7 : 11.0);
+    job.h[4] = q16(0.5);
+    job.h[5] = q16(10.4);
+    plan_pressure_reads(job);
+    if (pressure_ambiguous != 0 || pressure_full_sets != 64)
+      fail($sformatf("cache set-up: pass %0d has %0d ambiguous misses and %0d of 64 sets full at a miss",
+                     pass, pressure_ambiguous, pressure_full_sets));
+    run_job(job);
+    finish_job($sformatf("cache every set full, pass %0d", pass));
+    check_pressure_reads("cache every set full");
   end
 
   // 5x5-block boxes stepping over a 36x36-block plane give evictions in

@@ -216,8 +216,16 @@ func   dwp_func.sdc   943       10,000      0        0
 shift  dwp_shift.sdc  10,000    10,000      1        1
 =====  =============  ========  ==========  =======  =========
 
-The flow times the functional mode. The shift mode is checked after
-placement, and its hold is to be repaired once the clock tree is built.
+The flow builds against ``dwp_flow.sdc``, which is the functional mode
+with ``scan_en`` and ``scan_in`` left free. Sign-off holds ``scan_en``
+constant in each mode, so neither mode alone shows the flow every path: with
+the enable free, the functional data pins and the scan data pins of every
+flop are timed together, shift paths get hold repair, and design repair
+buffers the ``scan_en`` net, which it skips while the net is held by case
+analysis. ``scan_en`` is a false path there, because it is constant in both
+sign-off modes. ``scan_in`` has a minimum delay of 0 and a maximum of 100 ps
+from the mean arrival of its chain's clock. ``test_mode`` stays at 0. The
+placement check reads the two mode files.
 
 6.2 Ports
 ---------
@@ -299,10 +307,23 @@ down from the original net without passing a clock gate. The first hook
 also sets ``set_wire_rc -clock -layer M5``, which holds for the rest of the
 session.
 
-After the tree, ``flow/post_cts.tcl`` sets ``::clock_tree_built``, reads the
-functional SDC again (its path is in ``DWP_FUNC_SDC``, because ORFS has unset
-``SDC_FILE`` by then) so that the port budgets count from the mean arrival,
-repairs setup and hold at both corners and legalizes
+The tree builder gives each of the 146 clock gates a subtree of its own and
+balances them against the register tree only coarsely. On run rtl6's
+placement the mean arrival of one leaf net's registers ranged from 451 to
+591 ps at SS, while the registers of one leaf lay within a few ps of each
+other. The late leaves are those behind the deepest gate branches and at the
+east end, which cannot be made earlier, so ``flow/clock_balance.tcl``
+delays the early ones. Every leaf net whose registers arrive more than 15 ps
+ahead of the 95th percentile of the leaf means gets one BUFx4_ASAP7_75t_L
+between its driver and its registers, and the arrivals are measured again,
+for up to five rounds. On the same placement this added 2,209 buffers and
+left the registers between 554 and 598 ps (1st to 99th percentile 559 to
+588 ps), with placement parasitics and the M5 clock wire model.
+
+After the balancing, ``flow/post_cts.tcl`` sets ``::clock_tree_built``,
+reads the flow SDC again (its path is in ``DWP_FLOW_SDC``, because ORFS has
+unset ``SDC_FILE`` by then) so that the port budgets count from the mean
+arrival, repairs setup and hold at both corners and legalizes
 (``SKIP_CTS_REPAIR_TIMING`` is set).
 
 7 Scan
@@ -356,7 +377,10 @@ place      global placement, scan stitch, repair, detailed placement, then
 groute     global route trial and bank pin access (``flow/groute.tcl``)
 cts        clock tree, SRAM clock pins, timing repair (``flow/pre_cts.tcl``,
            ``flow/post_cts.tcl``)
-route      global route with repair, detailed route, filler cells
+route      global route, bounded repair (``flow/post_groute.tcl``),
+           detailed route, filler cells
+eco        timing ECO on a copy of the routed database, written as the
+           variant ``<variant>-eco`` and finished there (``flow/eco.tcl``)
 final      final report at both corners, ``6_final.odb`` and ``6_final.gds``
 views      GDS, abstract LEF, Liberty and SPEF per corner, netlist and SDC
            in ``build/views`` (``flow/views.tcl``)
@@ -365,11 +389,18 @@ clean      removes the variant's build folders
 =========  ================================================================
 
 Each stage's database stays in the results folder, and a stage reruns only
-when its input is newer. The stages through global route have been run on
-the present floorplan. Detailed route, the final report and the views have
-not yet been run, so ``route``, ``final`` and ``views`` are untried. The
-stock antenna repair runs after global and detailed route, but ASAP7 has
-neither antenna rules nor a diode cell (GRT-0246), so it changes nothing. The placement checks run once for each new
+when its input is newer. The stock repair after global route is replaced by
+the same repairs in ``flow/post_groute.tcl`` with bounds (five passes of
+setup repair, hold buffers up to 3% of the instances), because the stock
+hold pass ran for 45 minutes without converging in run rtl5. The ``eco``
+target copies the routed database into a variant of its own, where
+``flow/eco.tcl`` extracts the routed wires and, where setup or hold misses,
+repairs in place: unchanged cells are locked so that only new and resized
+cells move, every net of a new, resized or moved cell loses its wires, and
+the router routes those nets again. The stock final report and GDS steps
+then finish the copy, and ``make signoff-eco`` signs it off. The stock antenna repair is
+skipped, because ASAP7 has neither antenna rules nor a diode cell (GRT-0246)
+and it ran for over 25 minutes without effect. The placement checks run once for each new
 placement (``3_place.checked``). The views are written in one session a
 corner with only that corner's Liberty loaded, since a session with both
 gives the fast view the slow corner's clock-to-output, and without the SDC's

@@ -11,8 +11,8 @@ RESULTS      := build/flow/results/asap7/dwp/$(FLOW_VARIANT)
 export FLOW_VARIANT
 
 .PHONY: check model-test bench mutants coverage design early model \
-        synth floorplan place groute cts route final views floorplan-check \
-        own-checks selftest signoff clean
+        synth floorplan place groute cts route final eco views floorplan-check \
+        own-checks selftest signoff signoff-eco clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -46,7 +46,7 @@ model:
 # Physical flow
 # ----------------------------------------------------------------------------
 
-synth floorplan place groute cts route final views:
+synth floorplan place groute cts route final eco views:
 	$(MAKE) -C flow $@
 
 floorplan-check: place
@@ -92,6 +92,13 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -C flow check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The same on the timing ECO's copy of the routed database.
+signoff-eco: eco
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT)-eco --out $(SIGNOFF_OUT)-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(FLOW_VARIANT)-eco SIGNOFF_OUT=$(SIGNOFF_OUT)-eco || status=1; \
 	exit $$status
 
 clean:

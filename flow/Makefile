@@ -23,7 +23,12 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/dwp/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place groute cts route final views check clean
+# The timing ECO writes a variant of its own beside the routed one.
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/dwp/$(ECO_VARIANT)
+ORFS_ECO    = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+.PHONY: synth floorplan place groute cts route final eco views check clean
 
 synth:
 	$(ORFS) synth
@@ -67,6 +72,14 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# The ECO repairs the routed database in a copy (flow/eco.tcl), and the
+# stock final report and GDS steps finish the copy.
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 # Each corner's timing view is written in a session of its own.
 VIEWS ?= $(ROOT)/build/views

@@ -1,0 +1,101 @@
+# ============================================================================
+# eco.tcl              Timing ECO on the routed design
+# ============================================================================
+#
+# Runs in the ECO variant's results folder on a copy of the routed database
+# (5_route.odb) and writes 6_1_fill.odb, from which the stock final report
+# and GDS steps of ORFS continue. Timing is read from extracted parasitics
+# of the routed wires. Where setup or hold misses, the misses are repaired in
+# place: unchanged cells are locked so that only new and resized cells move,
+# every net whose pins were added, moved or resized loses its wires, and the
+# router routes those nets again within the incremental global route.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+remove_fillers
+
+proc ::dwp_routed_figures {label} {
+  puts "Routed figures $label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+::dwp_routed_figures "after detailed route"
+
+set ::dwp_eco_setup [worst_slack -max]
+set ::dwp_eco_hold  [worst_slack -min]
+set ::dwp_eco_wanted [expr {![info exists ::env(DWP_ECO)] || $::env(DWP_ECO)}]
+
+if {$::dwp_eco_wanted && ($::dwp_eco_setup < 0 || $::dwp_eco_hold < 0)} {
+  set block [ord::get_db_block]
+
+  # Cells before the repair
+  set ::dwp_eco_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::dwp_eco_before [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$::dwp_eco_setup < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes 5 -skip_gate_cloning -verbose
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+
+  # Only new and resized cells may move
+  set ::dwp_eco_locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::dwp_eco_before $name]} continue
+    if {[lindex [dict get $::dwp_eco_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend ::dwp_eco_locked $inst
+  }
+  detailed_placement
+  foreach inst $::dwp_eco_locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new, resized or moved cells are routed again
+  set ::dwp_eco_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::dwp_eco_before $name] &&
+        [dict get $::dwp_eco_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set ::dwp_eco_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $::dwp_eco_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Timing ECO: [dict size $::dwp_eco_nets] nets to route again"
+
+  global_route -end_incremental
+  set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $iterations -verbose 1
+
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+::dwp_routed_figures "after the timing ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -81,6 +81,15 @@ accepted once the core is out of reset, and the design drops them.
 The sink drives ``out_ready`` high, at a random rate, with random stalls, or
 low until released. Every transfer is compared with the next expected row.
 
+In a netlist the registers start at random values, and the outputs mean
+nothing until the power-on reset reaches its entry edge. The stream sink and
+the AR monitor therefore start at the edge after that one. On the
+synthesized netlist of the release run the sink otherwise took a random
+``out_valid`` at the first clock edge as an unexpected row, and every run
+failed at 0.5 ns. With the monitors held until then, ``signoff run --only
+gatesim`` passed all twelve runs on that netlist from three random starts
+and from all ones.
+
 2 Checks
 ========
 

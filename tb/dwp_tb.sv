@@ -127,6 +127,7 @@ module dwp_tb;
   int     rst_n_low_edges;
   int     rst_n_high_edges;
   int     core_era;
+  bit     reset_acted;
   int     presetn_held;
   bit     scan_out_open;
 
@@ -212,6 +213,11 @@ module dwp_tb;
     // rready and out_valid are low from the entry edge on
     if (rst_n_low_edges >= RESET_ENTRY_EDGE && (m_axi_rready !== 1'b0 || out_valid !== 1'b0))
       fail("m_axi_rready or out_valid high while the core is in reset");
+
+    // The registers start at random values in a netlist, so the stream and
+    // AR monitors start once the power-on reset has reached its entry edge.
+    if (rst_n_low_edges >= RESET_ENTRY_EDGE)
+      reset_acted <= 1'b1;
   end
 
   function automatic bit core_settled();
@@ -324,6 +330,7 @@ module dwp_tb;
     rst_n_low_edges   = 0;
     rst_n_high_edges  = 0;
     core_era          = 0;
+    reset_acted       = 0;
     clk_edge_ns       = 0;
     pclk_edge_ns      = 0;
     presetn_held      = 0;

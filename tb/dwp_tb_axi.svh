@@ -201,7 +201,7 @@ endfunction
 
 always @(posedge clk) begin
   bit offered;
-  offered = m_axi_arvalid === 1'b1;
+  offered = reset_acted && m_axi_arvalid === 1'b1;
 
   // A new request rises only out of reset, and only once every burst from
   // before the last core reset has returned its last beat. The last rise

@@ -63,7 +63,10 @@ task automatic check_row();
 endtask
 
 always @(posedge clk) begin
-  if (out_valid === 1'b1 && first_valid_cycle < 0)
+  bit shown;
+  shown = reset_acted && out_valid === 1'b1;
+
+  if (shown && first_valid_cycle < 0)
     first_valid_cycle = clk_cycle;
 
   // A row once offered holds until taken. Only the entry edge of a core
@@ -76,14 +79,14 @@ always @(posedge clk) begin
       fail("stream payload changed while waiting for out_ready");
   end
 
-  if (verbose && out_valid === 1'b1 && !out_holding)
+  if (verbose && shown && !out_holding)
     note($sformatf("row offered: tile %0d,%0d row %0d", out_tile_x, out_tile_y, out_row));
-  if (out_valid === 1'b1 && out_ready === 1'b1) begin
+  if (shown && out_ready === 1'b1) begin
     if (verbose)
       note($sformatf("row taken: tile %0d,%0d row %0d", out_tile_x, out_tile_y, out_row));
     check_row();
   end
-  out_holding       <= out_valid === 1'b1 && out_ready !== 1'b1;
+  out_holding       <= shown && out_ready !== 1'b1;
   out_held.tile_x   <= out_tile_x;
   out_held.tile_y   <= out_tile_y;
   out_held.row      <= out_row;

@@ -5,8 +5,11 @@
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each macro clock pin joins the leaf net of its own clock whose buffer is
-# nearest to it, so that the macro is clocked with the registers around it.
+# Each macro is clocked beside the register leaf of its own clock whose
+# buffer is nearest to it: a buffer of the leaf's kind, placed at the macro's
+# clock pin, is driven from the leaf buffer's input and drives the macro
+# alone. Hung on the leaf net itself, the 25 fF clock pin slowed the leaf's
+# registers and the macro came 60 ps after the other registers (run rtl6b).
 # Leaves are found by walking the tree's buffers down from the net that the
 # pin was on, without passing a clock gate.
 proc clock_leaves {net_name} {
@@ -70,8 +73,20 @@ foreach {inst_name net_name} $::dwp_macro_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 991 "No register leaf of $net_name found for $inst_name."
   }
-  connect_pin [$best getName] $inst_name/clk
-  puts [format "%-40s on %-32s %6.1f um from its buffer" $inst_name [$best getName] \
+  set leaf_buffer [[driver_of $best] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 994 "Leaf [$best getName] of $inst_name is not driven by a buffer."
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${inst_name}_clkbuf]
+  set clock_net [odb::dbNet_create $block ${inst_name}_clk]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-40s beside %-32s %6.1f um from its buffer" $inst_name [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
 

@@ -301,9 +301,13 @@ Hold margin at FF          6 ps                 ``HOLD_SLACK_MARGIN``, over the 
 The tree builder would give the eight SRAMs a tree of their own, clocked
 well ahead of the registers, and their inputs would then need many hold
 buffers. ``flow/pre_cts.tcl`` therefore takes the SRAM clock pins off the
-clock net, and ``flow/post_cts.tcl`` connects each one to the leaf net of the
-same clock whose buffer is nearest to it, found by walking the tree's buffers
-down from the original net without passing a clock gate. The first hook
+clock net, and ``flow/post_cts.tcl`` clocks each one beside the register
+leaf of the same clock whose buffer is nearest to it, found by walking the
+tree's buffers down from the original net without passing a clock gate. A
+buffer of the leaf's kind, placed at the bank's clock pin and driven from the
+leaf buffer's input, drives the bank alone. Hung on the leaf net itself, the
+bank's 25 fF clock pin slowed the leaf's registers, and the bank was clocked
+about 60 ps after the other registers (run rtl6b). The first hook
 also sets ``set_wire_rc -clock -layer M5``, which holds for the rest of the
 session.
 

@@ -121,3 +121,30 @@ that the stage was not reached or the figure does not apply.
      - -
      - 88,492 cells placed; 11,734 hold buffers (6.05%)
      - ``place_rtl6.rst``
+   * - rtl6, first detailed route
+     - detailed route, first pass (stopped)
+     - -109.6 routed globally
+     - -3,589 routed globally
+     - -40.8 routed globally
+     - 0
+     - 36,527 after the first pass
+     - 88,492 cells placed
+     - ``route_rtl6.rst``
+   * - rtl6b, balanced tree on rtl6's placement
+     - global route (stopped in repair)
+     - -1.1 after the tree, -300.1 routed
+     - -4.6 after the tree, -10,958 routed
+     - 0.5 after the tree, -16.7 routed
+     - -
+     - -
+     - 13,207 hold buffers (6.65%)
+     - ``route_rtl6.rst``
+   * - release, clean clone of e1a9fa5
+     - detailed route (in progress)
+     - -14.8 placed, -1.1 after the tree, 0.1 routed globally
+     - -43 placed, -1.2 after the tree, 0.0 routed globally
+     - -11.7 placed, -1.7 after the tree, -61.1 routed globally
+     - 0
+     - 27,163 after the first pass
+     - 107,114 cells; 14,976 hold buffers (7.52%)
+     - ``release_e1a9fa5.rst``

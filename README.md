@@ -19,55 +19,69 @@ in the channel between them. It is made by `scripts/layout_picture.py`.
 ## Targets and results
 
 The following table gives each target against its measured figure and the
-run that gave it. Bench, coverage and mutant figures come from the RTL of
-commit 75f94ab (the bench of commit c9863f5). Placement figures come from run
-rtl6 (`runs/place_rtl6.rst`), the RTL of commit 75f94ab on the flow of
-commit 1d8ca0b, whose tree was built by the flow of commit abc6494, and
-global-route figures from run rtl5 (`runs/place_rtl5.rst`), the RTL of
-commit 55e0c67. No run has reached
-detailed route, so nothing is signed off.
+run that gave it. Bench figures come from the bench of commit 56b511f on the
+RTL of commit 75f94ab (mutants from commit 88c8f93, coverage from commit
+56b511f). Physical figures come from the release run, a clean clone of
+commit e1a9fa5 built by `make views` and `make signoff` on 12 threads
+(`runs/release_e1a9fa5.rst`), which took the global-route settings of
+commit 27818dd before its global route. That run is in detailed route, so
+nothing is signed off yet.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained workload | at most 320 lane-cycles a tile | 259.5 (129.77 cycles at 2 lanes) | bench `workload` | met |
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
-| Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -23.1 ps, 39 endpoints | rtl6 | met |
-| Core clock at SS | 943 ps, slack >= 0 | -0.6 ps after the tree (placement parasitics), -109.6 ps at global route before repair | rtl6 | open |
-| Hold at FF | slack >= 0 | 5.7 ps after the tree, -40.8 ps at global route before repair; rtl5's repair there stopped at -105.5 ps | rtl6, rtl5 | open |
-| SLVT share | at most 28% of cells | 0.79% after the tree | rtl6 | met so far |
-| Hold buffers | under 8% of cell area | 6.05% after the tree | rtl6 | met so far |
-| Clock skew | project budget 47.2 ps | 130.9 ps at SS | rtl6 | open |
+| Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -14.8 ps, 7 endpoints | release | met |
+| Core clock at SS | 943 ps, slack >= 0 | -1.1 ps after the tree, +0.1 ps at global route after repair (estimated parasitics) | release | open until routed |
+| Hold at FF | slack >= 0 | -1.7 ps after the tree, -61.1 ps at global route after its bounded repair | release | open |
+| SLVT share | at most 28% of cells | 1.75% at global route | release | met so far |
+| Hold buffers | under 8% of cell area | 7.52% (14,976) at global route | release | met so far, little margin |
+| Clock skew | project budget 47.2 ps | registers within 39 ps (p1 to p99) after leaf balancing, flow's wire model | release | open until extracted |
 | Starting utilization | 48% | 48.0% | rtl6 | met |
-| Outline | 5:1 | 441.29 x 88.29 um core | rtl6 | met |
-| Macro orientation | R0, R180, MX or MY | R0 and MY | rtl6 | met |
-| Cell count | about 50,000 (estimate) | 88,492 placed | rtl6 | over the estimate |
-| Global route | no overflow | 0 (817 mm of wire) | rtl6, rtl5 | met |
-| Bank pin access | every pin reachable | every pin has an access point | rtl5 | met |
+| Outline | 5:1 | 441.29 x 88.29 um core | release | met |
+| Macro orientation | R0, R180, MX or MY | R0 and MY | release | met |
+| Cell count | about 50,000 (estimate) | 88,816 placed, 107,114 at global route | release | over the estimate |
+| Global route | no overflow | 0 (831 mm of wire) | release | met |
+| Detailed route | no violation | 27,163 after the first pass (in progress) | release | open |
 | Static IR drop | at most 3% per rail | not yet run | | open |
-| Testbench | every run passes | 12 of 12, 36.9 s | bench | met |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | CI dry run of commit 1d8ca0b | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 17 of 20; 5 survivors listed | mutants, commit c9863f5 | met, survivors listed |
+| Testbench | every run passes | 12 of 12, 38.95 s under load | bench | met |
+| Gate-level runs | every run passes | 12 of 12 on the synthesized netlist, three random starts and all ones | release netlist | met on synthesis |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | commit 56b511f | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | mutants, commit 88c8f93 | met, survivors listed |
 
+The design is one flat level, so the flat-timing item of the sign-off run is
+the level's own timing.
+
+## RTL freeze
+
+The RTL is frozen at commit 75f94ab, the RTL of the release run. Any later
+change to `rtl/` or `design.json` needs a reason from a report, a review or
+a failing test, written in its commit. The frozen outline, derived from the
+first synthesis in Physical Design section 2, is:
+
+| Item | Size |
+|---|---|
+| Die | 445.608 x 92.61 um |
+| Core | 441.288 x 88.29 um (327 rows of 8,172 sites), core offset 2.16 um |
+| Starting utilization | 48% with scan flops and macros |
 
 ## Status
 
 Closed: the specification and interface, the review table with both
 reviews, the two Murphi models, the bit-exact reference model, the whole RTL
 at two lanes, the self-checking testbench with twelve runs, coverage and
-mutants in CI, the constraints of both modes, and placement within 2.5% of
-the period on the upright-bank floorplan (run rtl6). The second review's six
-cases are entered as R1 to R6 in `doc/design_review.rst`: a core reset now
-keeps an offered read address, counts bursts across any number of resets,
-and every internal reset asserts on a clock edge.
+mutants in CI, the constraints of both modes and of the flow, the
+upright-bank floorplan, scan stitching, the clock tree plan with leaf
+balancing, and global route without overflow. The RTL is frozen.
 
-Open: the clock tree has 131 ps of skew at SS, nearly three times the
-project's budget, which brings over 11,000 hold buffers and left hold at
--105.5 ps at global route in run rtl5, so no run has reached detailed
-route, GDS or a full sign-off run. `scan_en` still reaches the router unbuffered (14,267
-pins). Every check that needs a routed database stands in
-`signoff/pending`. The cell count is about 1.8 times the estimate. Mutant
-survivors 105 and 91 still need tests. The RTL is not frozen.
+Open: the release run is in detailed route, so there is no GDS and no full
+sign-off run yet, and every check that needs the final database stands in
+`signoff/pending`. Hold after global route's bounded repair is -61.1 ps;
+`make eco` repairs a routed database in place but has not been run. Hold
+buffers take 7.52% of the cell area against 8%. The banks' own clock
+buffers (commit 5833742) came after the release run's tree. The cell count
+is about 2.1 times the estimate after the tree and repairs.
 
 
 ## Layout of the repository
@@ -114,4 +128,5 @@ targets:
 | `make views` | Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) in `build/views` |
 | `make own-checks` | Reset, cell-mix, layout, clock-tree and scan-shift scripts on the final build |
 | `make selftest` | Each own check on its bad input |
-| `make signoff` | Rebuild to GDS, the full sign-off run and the own checks (not yet run, see Status) |
+| `make signoff` | Rebuild to GDS, the full sign-off run and the own checks |
+| `make eco`, `make signoff-eco` | Timing ECO on a copy of the routed database, and its sign-off |

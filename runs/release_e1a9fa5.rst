@@ -93,7 +93,9 @@ Detailed route
 ==============
 
 The first pass took 37 minutes on 12 threads with a peak of 35 GB and left
-27,163 violations (run rtl6: 36,527 in 88 minutes on 8).
+27,163 violations (run rtl6: 36,527 in 88 minutes on 8). The second pass
+took 52 minutes (peak 38 GB) and left 3,122, two fifths of them M2
+end-of-line keep-outs, and the third left 2,107.
 
 Gate-level runs
 ===============

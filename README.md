@@ -43,7 +43,7 @@ nothing is signed off yet.
 | Macro orientation | R0, R180, MX or MY | R0 and MY | release | met |
 | Cell count | about 50,000 (estimate) | 88,816 placed, 107,114 at global route | release | over the estimate |
 | Global route | no overflow | 0 (831 mm of wire) | release | met |
-| Detailed route | no violation | 27,163 after the first pass (in progress) | release | open |
+| Detailed route | no violation | 27,163, 3,122 and 2,107 after the first three passes (in progress) | release | open |
 | Static IR drop | at most 3% per rail | not yet run | | open |
 | Testbench | every run passes | 12 of 12, 38.95 s under load | bench | met |
 | Gate-level runs | every run passes | 12 of 12 on the synthesized netlist, three random starts and all ones | release netlist | met on synthesis |

@@ -95,7 +95,26 @@ Detailed route
 The first pass took 37 minutes on 12 threads with a peak of 35 GB and left
 27,163 violations (run rtl6: 36,527 in 88 minutes on 8). The second pass
 took 52 minutes (peak 38 GB) and left 3,122, two fifths of them M2
-end-of-line keep-outs, and the third left 2,107.
+end-of-line keep-outs. The next passes left 2,107, 34, 7, 1 and 0
+violations. Detailed route took 2 hours 36 minutes in all (26 CPU hours,
+peak 39 GB), and filler cells 30 s.
+
+Final report
+============
+
+The stock final report, with each corner reading the extracted SPEF again
+(``flow/post_final.tcl``), gave::
+
+    max_delay/setup group clk
+    u_span_seq.after_block_reg[1][9]_reg/D (SDFHx1_ASAP7_75t_L) 1378.1 1393.8  -15.7 (VIOLATED)
+    min_delay/hold group clk
+    u_coord.projected_x[19]_reg/SI (SDFHx1_ASAP7_75t_L)  394.2  351.8  -42.4 (VIOLATED)
+    min_delay/hold group pclk
+    apb_prdata[13]_reg/SI (SDFHx1_ASAP7_75t_L)  143.3  148.9    5.5 (MET)
+    tns max -85.8
+
+These are the flow's own figures, with its flow SDC, before the sign-off
+run.
 
 Gate-level runs
 ===============

@@ -24,8 +24,9 @@ RTL of commit 75f94ab (mutants from commit 88c8f93, coverage from commit
 56b511f). Physical figures come from the release run, a clean clone of
 commit e1a9fa5 built by `make views` and `make signoff` on 12 threads
 (`runs/release_e1a9fa5.rst`), which took the global-route settings of
-commit 27818dd before its global route. That run is in detailed route, so
-nothing is signed off yet.
+commit 27818dd before its global route. It routed with no violation; its
+sign-off run had not ended when this table was written, so nothing is
+signed off yet.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -33,8 +34,8 @@ nothing is signed off yet.
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
 | Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -14.8 ps, 7 endpoints | release | met |
-| Core clock at SS | 943 ps, slack >= 0 | -1.1 ps after the tree, +0.1 ps at global route after repair (estimated parasitics) | release | open until routed |
-| Hold at FF | slack >= 0 | -1.7 ps after the tree, -61.1 ps at global route after its bounded repair | release | open |
+| Core clock at SS | 943 ps, slack >= 0 | -15.7 ps routed (flow's final report, TNS -85.8 ps); -1.1 ps after the tree | release | open |
+| Hold at FF | slack >= 0 | -42.4 ps routed (flow's final report, a shift path); -61.1 ps at global route after its bounded repair | release | open |
 | SLVT share | at most 28% of cells | 1.75% at global route | release | met so far |
 | Hold buffers | under 8% of cell area | 7.52% (14,976) at global route | release | met so far, little margin |
 | Clock skew | project budget 47.2 ps | registers within 39 ps (p1 to p99) after leaf balancing, flow's wire model | release | open until extracted |
@@ -43,7 +44,7 @@ nothing is signed off yet.
 | Macro orientation | R0, R180, MX or MY | R0 and MY | release | met |
 | Cell count | about 50,000 (estimate) | 88,816 placed, 107,114 at global route | release | over the estimate |
 | Global route | no overflow | 0 (831 mm of wire) | release | met |
-| Detailed route | no violation | 27,163, 3,122 and 2,107 after the first three passes (in progress) | release | open |
+| Detailed route | no violation | 0 after eight passes (2 h 36 min on 12 threads) | release | met |
 | Static IR drop | at most 3% per rail | not yet run | | open |
 | Testbench | every run passes | 12 of 12, 38.95 s under load | bench | met |
 | Gate-level runs | every run passes | 12 of 12 on the synthesized netlist, three random starts and all ones | release netlist | met on synthesis |
@@ -75,9 +76,11 @@ mutants in CI, the constraints of both modes and of the flow, the
 upright-bank floorplan, scan stitching, the clock tree plan with leaf
 balancing, and global route without overflow. The RTL is frozen.
 
-Open: the release run is in detailed route, so there is no GDS and no full
-sign-off run yet, and every check that needs the final database stands in
-`signoff/pending`. Hold after global route's bounded repair is -61.1 ps;
+Open: the release run routed with no violation and wrote its GDS, but its
+sign-off run had not ended when this was written, and every check that needs
+the final database stands in `signoff/pending`. The flow's final report
+reads -15.7 ps setup and -42.4 ps hold. Hold after global route's bounded
+repair was -61.1 ps;
 `make eco` repairs a routed database in place but has not been run. Hold
 buffers take 7.52% of the cell area against 8%. The banks' own clock
 buffers (commit 5833742) came after the release run's tree. The cell count

@@ -28,7 +28,8 @@ def main():
     def_file = os.path.join(work, "layout.def")
     script = os.path.join(work, "write_def.tcl")
     with open(script, "w") as handle:
-        handle.write(f"read_db {database}\nwrite_def {def_file}\nexit\n")
+        # Filler cells would cover the rows of a routed design
+        handle.write(f"read_db {database}\nremove_fillers\nwrite_def {def_file}\nexit\n")
     subprocess.run(["openroad", "-no_init", "-exit", script], check=True,
                    stdout=subprocess.DEVNULL)
 

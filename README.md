@@ -9,12 +9,13 @@ four 64x28 tag arrays feeds a patch register file and the bilinear lanes. The
 block is one flat ASAP7 level at 943 ps (1.06 GHz at SS, 0.63 V, 100 C), with
 an APB slave on an asynchronous 100 MHz clock.
 
-![Placed dwp](doc/figures/dwp_placed.png)
+![Routed dwp](doc/figures/dwp_routed.png)
 
-The picture is the placed design of run rtl6 (cells and M1 to M3). The four
-data banks stand upright in two facing pairs, the east pair flush with the
-east edge, and the register file, coordinate unit, lanes and output row sit
-in the channel between them. It is made by `scripts/layout_picture.py`.
+The picture is the routed design of the release run (cells and M1 to M3,
+filler cells left out). The four data banks stand upright in two facing
+pairs, the east pair flush with the east edge, and the register file,
+coordinate unit, lanes and output row sit in the channel between them. It
+is made by `scripts/layout_picture.py`.
 
 ## Targets and results
 

@@ -15,7 +15,9 @@
 # few late leaves do not lift the whole tree.
 #
 # Arrivals are the slow corner's, from placement parasitics with the clock
-# wire model of pre_cts.tcl. The procedures are global, since ORFS sources
+# wire model of pre_cts.tcl. Buffers and nets get different prefixes, since
+# insert_buffer numbers both alike and a netlist cannot hold a cell and a
+# net of one name. The procedures are global, since ORFS sources
 # hooks inside a procedure.
 
 proc ::dwp_env_or {name default} {
@@ -97,7 +99,7 @@ proc ::dwp_balance_clock {clock} {
       if {$target - $mean <= $tolerance} continue
       set pins [get_pins [lmap sink $sinks {lindex $sink 0}]]
       insert_buffer -buffer_cell $master -net [get_nets $net] -load_pins $pins \
-        -buffer_name clkbal_$clock -net_name clkbal_$clock
+        -buffer_name clkbal_buf_$clock -net_name clkbal_net_$clock
       incr inserted
     }
     incr added $inserted

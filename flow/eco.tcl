@@ -14,6 +14,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 remove_fillers
 
+# Names
+# Leaf balancing in the release run gave each of its buffers the name of the
+# net it drives, which no Verilog reader accepts, so such buffers are renamed.
+set ::dwp_renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clkbal_([a-z]+)([0-9]+)$} $name -> clock number]} {
+    $inst rename clkbal_buf_${clock}_$number
+    incr ::dwp_renamed
+  }
+}
+puts "Timing ECO: $::dwp_renamed leaf balancing buffers renamed"
+
 proc ::dwp_routed_figures {label} {
   puts "Routed figures $label:"
   report_worst_slack -max -digits 1

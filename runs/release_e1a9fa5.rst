@@ -125,3 +125,59 @@ failed every run at 0.5 ns, where the stream sink took the netlist's random
 With the sink and AR monitors held until the reset's entry edge (commit
 56b511f), all twelve runs passed from three random starts and from all
 ones.
+
+Views
+=====
+
+``make views`` wrote ``dwp.gds``, ``dwp.lef``, ``dwp_slow.lib``,
+``dwp_fast.lib``, ``dwp_slow.spef``, ``dwp_fast.spef``, ``dwp.v`` and
+``dwp.sdc`` into ``build/views``, each corner in a session of its own. The
+slow session read -15.7 ps setup and the fast one -36.1 ps hold.
+
+Sign-off run
+============
+
+``make signoff`` ran the self-tests, ``signoff run signoff/dwp.toml``, the
+floorplan check and the own checks, from 19:43 to 20:22. The sign-off run
+ended::
+
+    SIGNOFF FAIL dwp (not signed off): 9 passed; failed: placement, macros, grid, routing, antenna, drc, lvs, corners; open: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical, record
+
+Each check listed as failed passed every item of its own and failed only on
+the rule that a pending row under which nothing fails must be removed,
+since the pending list still held the rows written before the first routed
+database. Every check that reads the final netlist stopped in yosys::
+
+    ERROR: Cannot add cell `\clkbal_clk13650' because a signal with the same name was already created
+
+``insert_buffer`` had numbered the leaf balancing buffers and their nets
+alike. The same clash left 1,123 nets without parasitics, so the run's
+slack and the clock script's figures count those clock nets as ideal wires.
+The clock and port figures that did not depend on them were::
+
+    fail port_skew/func/SS/clk: 0.059033 ns (at most 0.04715), bank_write_data[511]_reg/CLK at 0.5516, mean 0.4926; 12 of 343 port registers over
+    fail slew/func/TT: 122.08 ps (at most 60), u_span_seq.read_beats[1][27]_reg/CLK; 36 of 14447 pins over
+
+The own checks passed the four-state reset simulation, the cell mix (1.75%
+SLVT, 7.52% hold buffers), the outline, pin, macro and layer check and the
+floorplan check. The clock script read 127.3 ps of skew at SS on the run's
+SPEF (with the unread nets above) and the scan script could not compile the
+netlist, for the same naming clash.
+
+ECO copy
+========
+
+``flow/eco.tcl`` with ``DWP_ECO=0`` renamed the 1,128 balancing buffers on a
+copy of ``5_route.odb`` (variant ``base-eco``), placed the filler cells
+again and wrote ``6_1_fill.odb``, and the stock final report and GDS steps
+finished it (14 minutes in all). ``signoff run signoff/dwp.toml -D
+variant=base-eco`` then read the final netlist, passed equivalence,
+structure, crossings and parasitics, and gave::
+
+    fail setup/func/SS: -0.012045 ns (at least 0), u_tag_lookup.s2_bx[0]_reg/QN to u_tag_lookup.s3_line_free[1]_reg/D; 7 of 29653 endpoints miss
+    fail hold/func/FF: -0.061798 ns (at least 0), u_span_seq.load_data[166]_reg/QN to u_line_list.g_slot[4].valid_bits[21]_reg/SI; 525 of 29653 endpoints miss, by 6.547 ns in all
+    fail slew/func/SS: 42 pins over; worst _116893_/A2 0.5119 ns (at most 0.32)
+    fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS: on M2 at 296.394 4.437 um, ...
+
+The missing M2 shapes of the copy's GDS were not traced in this session; the
+release run's own GDS passed the same item.

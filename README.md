@@ -21,13 +21,16 @@ is made by `scripts/layout_picture.py`.
 
 The following table gives each target against its measured figure and the
 run that gave it. Bench figures come from the bench of commit 56b511f on the
-RTL of commit 75f94ab (mutants from commit 88c8f93, coverage from commit
-56b511f). Physical figures come from the release run, a clean clone of
-commit e1a9fa5 built by `make views` and `make signoff` on 12 threads
-(`runs/release_e1a9fa5.rst`), which took the global-route settings of
-commit 27818dd before its global route. It routed with no violation; its
-sign-off run had not ended when this table was written, so nothing is
-signed off yet.
+RTL of commit 75f94ab (mutants from the sign-off run). Physical figures come
+from the release run, a clean clone of commit e1a9fa5 built by `make views`
+and `make signoff` (`runs/release_e1a9fa5.rst`), which took the
+global-route settings of commit 27818dd before its global route, and from
+its ECO copy. The release run's leaf balancing buffers shared their nets'
+names, so its final netlist could not be read; the ECO copy (variant
+`base-eco`, made by `flow/eco.tcl` with the repair off) renamed them and
+changed nothing else, and its sign-off run (`signoff run signoff/dwp.toml
+-D variant=base-eco`) gives the sign-off figures below. Nothing is signed
+off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,22 +38,30 @@ signed off yet.
 | Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak` | met |
 | Fill latency | at most 12 cycles | 12 | bench `fill_latency` | met, no margin |
 | Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -14.8 ps, 7 endpoints | release | met |
-| Core clock at SS | 943 ps, slack >= 0 | -15.7 ps routed (flow's final report, TNS -85.8 ps); -1.1 ps after the tree | release | open |
-| Hold at FF | slack >= 0 | -42.4 ps routed (flow's final report, a shift path); -61.1 ps at global route after its bounded repair | release | open |
-| SLVT share | at most 28% of cells | 1.75% at global route | release | met so far |
-| Hold buffers | under 8% of cell area | 7.52% (14,976) at global route | release | met so far, little margin |
-| Clock skew | project budget 47.2 ps | registers within 39 ps (p1 to p99) after leaf balancing, flow's wire model | release | open until extracted |
+| Setup, func, SS | slack >= 0 | -12.0 ps, 7 of 29,653 endpoints | sign-off, ECO copy | open |
+| Hold, func and shift, FF | slack >= 0 | -61.8 ps, 525 endpoints (TNS -6.5 ns); -36.1 ps at SS | sign-off, ECO copy | open |
+| Slew | 0.32 ns | 42 pins over at SS (worst 0.512 ns) | sign-off, ECO copy | open |
+| SLVT share | at most 28% of cells | 1.75% | release, final | met |
+| Hold buffers | under 8% of cell area | 7.52% (14,976) | release, final | met, little margin |
+| Port-register skew | 47.2 ps from the mean | 51.9 ps (bank_write_data[511]_reg, 12 of 343 over) | sign-off, ECO copy | open |
+| Clock slew | 60 ps | 148 clock pins over at TT (worst 158.8 ps) | sign-off, ECO copy | open |
+| Clock skew, own script | project budget 47.2 ps, insertion 377.2 ps | 139.9 ps skew, 571.5 ps insertion at SS | `check_clock_tree.py`, ECO copy | open |
+| Static IR drop | at most 3% per rail | 3.39% VDD, 4.66% VSS (tag array 0) | sign-off, ECO copy | open |
 | Starting utilization | 48% | 48.0% | rtl6 | met |
 | Outline | 5:1 | 441.29 x 88.29 um core | release | met |
 | Macro orientation | R0, R180, MX or MY | R0 and MY | release | met |
-| Cell count | about 50,000 (estimate) | 88,816 placed, 107,114 at global route | release | over the estimate |
+| Cell count | about 50,000 (estimate); synthesis at most 1.5 x 100,000 | 92,799 synthesized, 107,114 final | release | over the estimate, size check passed |
 | Global route | no overflow | 0 (831 mm of wire) | release | met |
 | Detailed route | no violation | 0 after eight passes (2 h 36 min on 12 threads) | release | met |
-| Static IR drop | at most 3% per rail | not yet run | | open |
-| Testbench | every run passes | 12 of 12, 38.95 s under load | bench | met |
-| Gate-level runs | every run passes | 12 of 12 on the synthesized netlist, three random starts and all ones | release netlist | met on synthesis |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | commit 56b511f | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | mutants, commit 88c8f93 | met, survivors listed |
+| DRC | no class beyond a stock block's | passed (90 of 450 windows) | sign-off, release | met |
+| LVS | clean | passed on the release GDS; the ECO copy's GDS lacks 18 M2 wires | sign-off | open on the copy |
+| Equivalence | final netlist equals RTL | passed | sign-off, ECO copy | met |
+| RTL comparison | final netlist's next states equal the RTL's | 2 outputs, 3,835 registers and 36 macro inputs differ (not traced) | sign-off, ECO copy | open |
+| Gate-level runs, final netlist | every run passes | 12 of 12 from three random starts and all ones | sign-off, ECO copy | met |
+| Testbench | every run passes | 12 of 12, 42.4 s in the sign-off run (loaded machine) | sign-off | met, over the 40 s budget |
+| Gate-level runs | every run passes | 12 of 12 on the synthesized netlist | sign-off | met on synthesis |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | sign-off | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | sign-off | met, survivors listed |
 
 The design is one flat level, so the flat-timing item of the sign-off run is
 the level's own timing.
@@ -75,17 +86,26 @@ reviews, the two Murphi models, the bit-exact reference model, the whole RTL
 at two lanes, the self-checking testbench with twelve runs, coverage and
 mutants in CI, the constraints of both modes and of the flow, the
 upright-bank floorplan, scan stitching, the clock tree plan with leaf
-balancing, and global route without overflow. The RTL is frozen.
+balancing, and a release run from a clean clone through detailed route
+with no violation, GDS, the hand-off views and a full sign-off run of both
+modes at SS, TT and FF. The RTL is frozen.
 
-Open: the release run routed with no violation and wrote its GDS, but its
-sign-off run had not ended when this was written, and every check that needs
-the final database stands in `signoff/pending`. The flow's final report
-reads -15.7 ps setup and -42.4 ps hold. Hold after global route's bounded
-repair was -61.1 ps;
-`make eco` repairs a routed database in place but has not been run. Hold
-buffers take 7.52% of the cell area against 8%. The banks' own clock
-buffers (commit 5833742) came after the release run's tree. The cell count
-is about 2.1 times the estimate after the tree and repairs.
+Open: timing (setup -12.0 ps on 7 endpoints, hold -61.8 ps on 525 at FF,
+mostly shift paths across the clock tree's late leaves), 42 pins over the
+slew limit, port-register skew, clock slew, static IR drop (4.66% on VSS),
+the sign-off run's RTL comparison (not yet traced, while equivalence
+passed) and the ECO copy's GDS, which lacks 18 M2 shapes; every miss stands in
+`signoff/pending` with its figure. `make eco` with its repair has not been
+run. The release run was stopped at global route and continued with the
+routing change of commit 27818dd, so it is not a single uninterrupted `make
+signoff`. Its leaf balancing buffers carried their nets' names, which broke
+every check that reads the final netlist and the own scan and clock
+scripts, so those figures come from the renamed ECO copy; the naming is
+fixed in the flow (commit 33c67ae) and the banks' own clock buffers
+(commit 5833742) came after the release run's tree, and neither has been
+through a full run. Hold buffers take 7.52% of the cell area against 8%,
+and the bench took 42.4 s in the loaded sign-off run against its 40 s
+budget.
 
 
 ## Layout of the repository

@@ -179,5 +179,29 @@ structure, crossings and parasitics, and gave::
     fail slew/func/SS: 42 pins over; worst _116893_/A2 0.5119 ns (at most 0.32)
     fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS: on M2 at 296.394 4.437 um, ...
 
-The missing M2 shapes of the copy's GDS were not traced in this session; the
-release run's own GDS passed the same item.
+Its other misses were::
+
+    fail drop/VDD: 3.3929 % (at most 3), 23.7 mV at u_tag_lookup.tag_0.u_ram (178.067, 87.552)
+    fail drop/VSS: 4.6596 % (at most 3), 32.6 mV at u_tag_lookup.tag_0.u_ram (178.067, 87.168)
+    fail outputs: 2 of 256 outputs differ from the RTL: m_axi_arlen[0], m_axi_arlen[1]
+    fail registers: 3835 of 13429 registers' next states differ from the RTL
+    fail port_skew/func/SS/clk: 0.051858 ns (at most 0.04715), bank_write_data[511]_reg/CLK at 0.552, mean 0.5001; 12 of 343 port registers over
+    fail slew/func/TT: 158.81 ps (at most 60), u_span_seq.context_line[0][27]_reg/CLK; 148 of 14447 pins over
+
+Its DRC also reported 30,454 V1 enclosure, 1,760 M3 and 310 M2 corner
+spacing markers that the release run's GDS did not have. Together with the
+18 missing M2 shapes this points at the copy's GDS step rather than at the
+routing, which the copy did not change; it was not traced in this session.
+The RTL comparison fails while the formal equivalence check passes on the
+same netlist, which was not traced either. Gate-level runs on the final
+netlist, power, structure, crossings and parasitics passed.
+
+``make own-checks`` on the copy passed the reset, cell-mix and layout
+checks. The clock script read::
+
+    slow  clk   sinks  13966 (8 macro)   insertion   431.5 to   571.5 ps, mean   467.4   skew  139.9 ps (limit 47.2)
+    FAIL slow: AXI4 port sink bank_write_data[511]_reg/CLK lies +49.6 ps from the mean clk arrival, beyond 47.2 ps
+
+so on extracted parasitics the leaf balancing, tuned with the M5 wire
+model, leaves 140 ps between the earliest and latest registers at SS: the
+routed clock wires do not follow that model.

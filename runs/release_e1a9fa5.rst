@@ -197,7 +197,11 @@ same netlist, which was not traced either. Gate-level runs on the final
 netlist, power, structure, crossings and parasitics passed.
 
 ``make own-checks`` on the copy passed the reset, cell-mix and layout
-checks. The clock script read::
+checks and the scan shift simulation of the final netlist::
+
+    PASS: scan chains of 1994, 1993, 1994, 1993, 1994, 1993, 1993, 487 flops shift from scan_in to scan_out
+
+The clock script read::
 
     slow  clk   sinks  13966 (8 macro)   insertion   431.5 to   571.5 ps, mean   467.4   skew  139.9 ps (limit 47.2)
     FAIL slow: AXI4 port sink bank_write_data[511]_reg/CLK lies +49.6 ps from the mean clk arrival, beyond 47.2 ps

@@ -58,6 +58,7 @@ off.
 | Equivalence | final netlist equals RTL | passed | sign-off, ECO copy | met |
 | RTL comparison | final netlist's next states equal the RTL's | 2 outputs, 3,835 registers and 36 macro inputs differ (not traced) | sign-off, ECO copy | open |
 | Gate-level runs, final netlist | every run passes | 12 of 12 from three random starts and all ones | sign-off, ECO copy | met |
+| Scan shift | every chain shifts | 8 chains (14,441 flops) shift from scan_in to scan_out | `check_scan.py`, ECO copy | met |
 | Testbench | every run passes | 12 of 12, 42.4 s in the sign-off run (loaded machine) | sign-off | met, over the 40 s budget |
 | Gate-level runs | every run passes | 12 of 12 on the synthesized netlist | sign-off | met on synthesis |
 | Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | sign-off | met |

@@ -27,10 +27,10 @@ and `make signoff` (`runs/release_e1a9fa5.rst`), which took the
 global-route settings of commit 27818dd before its global route, and from
 its ECO copy. The release run's leaf balancing buffers shared their nets'
 names, so its final netlist could not be read; the ECO copy (variant
-`base-eco`, made by `flow/eco.tcl` with the repair off) renamed them and
-changed nothing else, and its sign-off run (`signoff run signoff/dwp.toml
--D variant=base-eco`) gives the sign-off figures below. Nothing is signed
-off.
+`base-eco`, made by `flow/eco.tcl` with the repair off) renamed them,
+placed the filler cells again and changed nothing else, and its sign-off
+run (`signoff run signoff/dwp.toml -D variant=base-eco`) gives the sign-off
+figures below. Nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|

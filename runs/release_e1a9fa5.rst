@@ -188,10 +188,20 @@ Its other misses were::
     fail port_skew/func/SS/clk: 0.051858 ns (at most 0.04715), bank_write_data[511]_reg/CLK at 0.552, mean 0.5001; 12 of 343 port registers over
     fail slew/func/TT: 158.81 ps (at most 60), u_span_seq.context_line[0][27]_reg/CLK; 148 of 14447 pins over
 
-Its DRC also reported 30,454 V1 enclosure, 1,760 M3 and 310 M2 corner
-spacing markers that the release run's GDS did not have. Together with the
-18 missing M2 shapes this points at the copy's GDS step rather than at the
-routing, which the copy did not change; it was not traced in this session.
+Its routing check reported 885 M2, 6,042 M3 and 2,277 M4 corner-spacing
+markers, and 13 of its 18 items failed, where the release run's routing
+check passed every item. Its DRC also reported 30,454 V1 enclosure, 1,760
+M3 and 310 M2 corner spacing markers that the release run's GDS did not
+have. The run ended::
+
+    SIGNOFF FAIL dwp (not signed off): 14 passed; failed: gatesim, equiv, structure, crossings, routing, power, drc, lvs, parasitics; open: rtl, ir, slack, clocks, electrical, record
+
+where gatesim, equiv, structure, crossings, power and parasitics failed
+only on pending rows written before their results were known. Together with the
+18 missing M2 shapes this shows that the copy's database step changed the
+routing, although it was meant to rename cells and place filler cells only.
+It was not traced in this session, so the copy's layout figures stand for
+the copy alone, and the ECO stage is not fit for use until it is.
 The RTL comparison fails while the formal equivalence check passes on the
 same netlist, which was not traced either. Gate-level runs on the final
 netlist, power, structure, crossings and parasitics passed.

@@ -55,6 +55,7 @@ figures below. Nothing is signed off.
 | Detailed route | no violation | 0 after eight passes (2 h 36 min on 12 threads) | release | met |
 | DRC | no class beyond a stock block's | passed (90 of 450 windows) | sign-off, release | met |
 | LVS | clean | passed on the release GDS; the ECO copy's GDS lacks 18 M2 wires | sign-off | open on the copy |
+| Routing check | no router rule broken | passed on the release run; thousands of corner-spacing markers on the ECO copy | sign-off | open on the copy |
 | Equivalence | final netlist equals RTL | passed | sign-off, ECO copy | met |
 | RTL comparison | final netlist's next states equal the RTL's | 2 outputs, 3,835 registers and 36 macro inputs differ (not traced) | sign-off, ECO copy | open |
 | Gate-level runs, final netlist | every run passes | 12 of 12 from three random starts and all ones | sign-off, ECO copy | met |
@@ -95,7 +96,9 @@ Open: timing (setup -12.0 ps on 7 endpoints, hold -61.8 ps on 525 at FF,
 mostly shift paths across the clock tree's late leaves), 42 pins over the
 slew limit, port-register skew, clock slew, static IR drop (4.66% on VSS),
 the sign-off run's RTL comparison (not yet traced, while equivalence
-passed) and the ECO copy's GDS, which lacks 18 M2 shapes; every miss stands in
+passed) and the ECO copy's layout, whose database step changed the routing
+(thousands of corner-spacing markers, 18 M2 shapes missing from its GDS),
+so `flow/eco.tcl` is not fit for use until that is traced; every miss stands in
 `signoff/pending` with its figure. `make eco` with its repair has not been
 run. The release run was stopped at global route and continued with the
 routing change of commit 27818dd, so it is not a single uninterrupted `make

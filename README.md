@@ -30,7 +30,9 @@ names, so its final netlist could not be read; the ECO copy (variant
 `base-eco`, made by `flow/eco.tcl` with the repair off) renamed them,
 placed the filler cells again and changed nothing else, and its sign-off
 run (`signoff run signoff/dwp.toml -D variant=base-eco`) gives the sign-off
-figures below. Nothing is signed off.
+figures below. That step also changed the copy's routing (see Status), so
+the copy's figures are read on a layout close to, but not the same as, the
+release run's. Nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|

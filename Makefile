@@ -94,8 +94,14 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The same on the timing ECO's copy of the routed database.
-signoff-eco: eco
+# The same on the timing ECO's copy of the routed database. The ECO reads
+# sign-off's SPEF of each corner where a sign-off run has written them.
+SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
+ECO_SPEF     = $(if $(SIGNOFF_SPEF),DWP_ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
+                 DWP_ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef)
+
+signoff-eco:
+	$(MAKE) -C flow eco $(ECO_SPEF)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT)-eco --out $(SIGNOFF_OUT)-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(FLOW_VARIANT)-eco SIGNOFF_OUT=$(SIGNOFF_OUT)-eco || status=1; \

@@ -398,11 +398,17 @@ the same repairs in ``flow/post_groute.tcl`` with bounds (five passes of
 setup repair, hold buffers up to 3% of the instances), because the stock
 hold pass ran for 45 minutes without converging in run rtl5. The ``eco``
 target copies the routed database into a variant of its own, where
-``flow/eco.tcl`` extracts the routed wires and, where setup or hold misses,
-repairs in place: unchanged cells are locked so that only new and resized
-cells move, every net of a new, resized or moved cell loses its wires, and
-the router routes those nets again. The stock final report and GDS steps
-then finish the copy, and ``make signoff-eco`` signs it off. The stock antenna repair is
+``flow/eco.tcl`` reads the routed design's SPEF (the final stage's, or
+sign-off's for each corner under ``make signoff-eco``) and, where setup or
+hold misses, repairs in place. Unchanged cells are locked so that only new
+and resized cells move, every net of a new, resized or moved cell loses its
+wires, and the router routes those nets again. The stock final report and
+GDS steps then finish the copy, and ``make signoff-eco`` signs it off. The
+ECO session extracts no parasitics itself, because the extractor rewrites
+every net's wires in the database in its own order, and a database written
+after it lost the router's patch shapes and line-end extensions (section
+9.5). ``make -C flow eco-run`` repeats the ECO on the routed database that is
+there, without checking the stages before it. The stock antenna repair is
 skipped, because ASAP7 has neither antenna rules nor a diode cell (GRT-0246)
 and it ran for over 25 minutes without effect. The placement checks run once for each new
 placement (``3_place.checked``). The views are written in one session a
@@ -611,6 +617,11 @@ OpenSTA (signal 11) at ``set_load`` on the
 supply ports, which the grid adds
 Global route overflowed over the east pair         output units into the channel, east pair at
 (``upright1``)                                     the east edge, M6 adjustment 0.15
+Leaf balancing buffers named like their nets       buffers and nets given distinct prefixes
+stopped every reader of the final netlist
+The ECO session's extraction rewrote the routed    no extraction in the ECO session, which
+wires, and its database lost 18 M2 patch shapes    reads the SPEF instead
+and gained thousands of spacing markers
 =================================================  ==========================================================
 
 9.6 Upright banks

@@ -28,7 +28,7 @@ ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/dwp/$(ECO_VARIANT)
 ORFS_ECO    = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
-.PHONY: synth floorplan place groute cts route final eco views check clean
+.PHONY: synth floorplan place groute cts route final eco eco-run views check clean
 
 synth:
 	$(ORFS) synth
@@ -74,8 +74,18 @@ final: route
 	$(ORFS) finish
 
 # The ECO repairs the routed database in a copy (flow/eco.tcl), and the
-# stock final report and GDS steps finish the copy.
-eco: route
+# stock final report and GDS steps finish the copy. Timing is read from the
+# final stage's SPEF unless sign-off's SPEF of each corner is given.
+# eco-run works on the routed database that is there, without the steps
+# before it.
+DWP_ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+DWP_ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+export DWP_ECO_SPEF_SLOW DWP_ECO_SPEF_FAST
+
+eco: final
+	$(MAKE) --no-print-directory eco-run
+
+eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

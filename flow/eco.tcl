@@ -4,15 +4,22 @@
 #
 # Runs in the ECO variant's results folder on a copy of the routed database
 # (5_route.odb) and writes 6_1_fill.odb, from which the stock final report
-# and GDS steps of ORFS continue. Timing is read from extracted parasitics
-# of the routed wires. Where setup or hold misses, the misses are repaired in
-# place: unchanged cells are locked so that only new and resized cells move,
-# every net whose pins were added, moved or resized loses its wires, and the
-# router routes those nets again within the incremental global route.
+# and GDS steps of ORFS continue. Timing is read from the routed design's
+# SPEF (the flow's own, or sign-off's for each corner when given). Where
+# setup or hold misses, the misses are repaired in place: unchanged cells
+# are locked so that only new and resized cells move, every net whose pins
+# were added, moved or resized loses its wires, and the router routes those
+# nets again within the incremental global route.
+#
+# No parasitics are extracted in this session. The extractor reorders every
+# net's wires in the database, and a database written after it lost the
+# router's patch shapes and line-end extensions: the first version of this
+# script did so, and sign-off then found 18 M2 shapes missing from the GDS
+# and thousands of new spacing markers in the release run's ECO copy.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-remove_fillers
+set_propagated_clock [all_clocks]
 
 # Names
 # Leaf balancing in the release run gave each of its buffers the name of the
@@ -27,6 +34,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Timing ECO: $::dwp_renamed leaf balancing buffers renamed"
 
+# Parasitics of the routed wires, read once the cells have their final
+# names, as sign-off's SPEF gives them.
+foreach corner $::env(CORNERS) {
+  set var DWP_ECO_SPEF_[string toupper $corner]
+  if {![info exists ::env($var)] || ![file exists $::env($var)]} {
+    error "Timing ECO: no SPEF for corner $corner (set $var)"
+  }
+  read_spef -corner $corner $::env($var)
+  puts "Timing ECO: corner $corner reads $::env($var)"
+}
+
 proc ::dwp_routed_figures {label} {
   puts "Routed figures $label:"
   report_worst_slack -max -digits 1
@@ -34,9 +52,6 @@ proc ::dwp_routed_figures {label} {
   report_tns -digits 1
 }
 
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 ::dwp_routed_figures "after detailed route"
 
 set ::dwp_eco_setup [worst_slack -max]
@@ -53,6 +68,7 @@ if {$::dwp_eco_wanted && ($::dwp_eco_setup < 0 || $::dwp_eco_hold < 0)} {
       [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   if {$::dwp_eco_setup < 0} {
@@ -102,13 +118,13 @@ if {$::dwp_eco_wanted && ($::dwp_eco_setup < 0 || $::dwp_eco_hold < 0)} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $iterations -verbose 1
 
+  filler_placement $::env(FILL_CELLS)
+  check_placement
 }
 
-filler_placement $::env(FILL_CELLS)
-check_placement
+# Without a repair the routed database is written as it was read, with the
+# renamed cells; the stock final report extracts and reports its timing.
 global_connect
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-::dwp_routed_figures "after the timing ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -622,6 +622,11 @@ stopped every reader of the final netlist
 The ECO session's extraction rewrote the routed    no extraction in the ECO session, which
 wires, and its database lost 18 M2 patch shapes    reads the SPEF instead
 and gained thousands of spacing markers
+The sign-off RTL comparison could not pair about   name-keeping synthesis passes behind
+1,300 registers that synthesis had merged, tied    ``DWP_KEEP_REGISTERS`` (synthesis only so
+off, narrowed or renamed in widened arrays         far, off in the flow)
+The ECO's detailed route stopped with DRT-1231     open (``runs/eco_e1a9fa5.rst``)
+on a register beside the new hold buffers
 =================================================  ==========================================================
 
 9.6 Upright banks

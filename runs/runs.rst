@@ -140,11 +140,20 @@ that the stage was not reached or the figure does not apply.
      - 13,207 hold buffers (6.65%)
      - ``route_rtl6.rst``
    * - release, clean clone of e1a9fa5
-     - detailed route (in progress)
-     - -14.8 placed, -1.1 after the tree, 0.1 routed globally
-     - -43 placed, -1.2 after the tree, 0.0 routed globally
-     - -11.7 placed, -1.7 after the tree, -61.1 routed globally
+     - sign-off (of the renamed copy)
+     - -14.8 placed, 0.1 routed globally, -12.0 signed off
+     - -43 placed, 0.0 routed globally, -32.7 signed off
+     - -11.7 placed, -61.1 routed globally, -61.8 signed off at FF
      - 0
-     - 27,163 after the first pass
+     - 0 after eight passes
      - 107,114 cells; 14,976 hold buffers (7.52%)
      - ``release_e1a9fa5.rst``
+   * - ECO on e1a9fa5's routed database
+     - detailed route (stopped, DRT-1231)
+     - +2.7 after repair, on sign-off's SPEF
+     - -
+     - +6.0 after repair, on sign-off's SPEF
+     - -
+     - -
+     - 409 hold buffers added
+     - ``eco_e1a9fa5.rst``

@@ -623,8 +623,10 @@ The ECO session's extraction rewrote the routed    no extraction in the ECO sess
 wires, and its database lost 18 M2 patch shapes    reads the SPEF instead
 and gained thousands of spacing markers
 The sign-off RTL comparison could not pair about   name-keeping synthesis passes behind
-1,300 registers that synthesis had merged, tied    ``DWP_KEEP_REGISTERS`` (synthesis only so
-off, narrowed or renamed in widened arrays         far, off in the flow)
+1,300 registers that synthesis had merged, tied    ``DWP_KEEP_REGISTERS``, off in the flow:
+off, narrowed or renamed in widened arrays         placed in variant ``h9`` only, where the
+                                                   starting utilization rose to 49.40%
+                                                   against 48% within one point
 The ECO's detailed route stopped with DRT-1231     open (``runs/eco_e1a9fa5.rst``)
 on a register beside the new hold buffers
 =================================================  ==========================================================

@@ -157,3 +157,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 409 hold buffers added
      - ``eco_e1a9fa5.rst``
+   * - h9, name-keeping synthesis
+     - placement
+     - -20.4
+     - -149.7
+     - -12.8
+     - -
+     - -
+     - 93,891 cells synthesized
+     - ``synth_keep_registers.rst``

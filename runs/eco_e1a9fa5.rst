@@ -62,26 +62,29 @@ Hold buffers added               -               409
 ===============================  ==============  ==============
 
 Unchanged cells were locked for the detailed placement, which legalized
-1,674 cells (1,003 um of movement in all, at most 20.3 um). The script
-found 1,674 cells with a new place or size, against 416 new or resized
-ones, and the moves of the other 1,258 were not traced. 3,319 nets lost
-their wires. The router computed access for the
-3,937 pins of the moved cells in 12 minutes, then worked on the whole
-design in its first pass (34 GB at 8 threads) and stopped 26 minutes in::
+1,674 cells (1,003 um of movement in all, at most 20.3 um). No cell of the
+routed database changed its place, so the 1,674 are the new buffers and
+cells with a new master; the repair reported 416 of them, and the other
+changes of master were not traced. 3,319 nets lost their wires. The
+router computed access for the 3,937 pins of those cells in 12 minutes,
+then worked on the whole design in its first pass (34 GB at 8 threads) and
+stopped 26 minutes in::
 
     [ERROR DRT-1231] Pin u_patch_rf.g_slot\[0\].data\[25\]_reg/SE does not have access point
 
 A second attempt also took the signal nets of every cell within 1 um of a
 moved cell (16,863 more nets) out of the routing, and stopped at the same
 pin 23 minutes into the first pass, so that change was dropped. In the
-routed database the register's SE pin has one preferred access point, and the register lies beside three of the release run's hold
-buffers and a decap filler cell that the ECO removed. The likely cause is a
-new buffer legalized against the register, which blocks that access point
-while the router keeps the stored one. Padding the new cells in the
-detailed placement, or computing access for the moved cells' neighbours,
-has not been tried, because a third first pass would have overlapped the
-next release run's detailed route, and the two together need more memory
-than the machine has.
+routed database the register's SE pin has one preferred access point. A
+third session repeated the repair and the detailed placement and stopped
+before routing: every cell within 1 um of the register kept its master and
+place, and no new cell lies there, so a new neighbour does not explain the
+missing access point. The only change beside it is a decap filler cell that
+the ECO removes before the repair. Whether the router drops stored access
+points of unchanged cells, or the removed filler matters, has not been
+found. A further first pass would have overlapped the next release run's
+detailed route, and the two together need more memory than the machine
+has.
 
 The ECO stage therefore remains open: its database step is exact, its
 repair closes the routed timing on sign-off's parasitics, and its detailed

@@ -82,7 +82,10 @@ place, and no new cell lies there, so a new neighbour does not explain the
 missing access point. The only change beside it is a decap filler cell that
 the ECO removes before the repair. Whether the router drops stored access
 points of unchanged cells, or the removed filler matters, has not been
-found. A further first pass would have overlapped the next release run's
+found. The flow's global route stage runs ``pin_access`` on the whole
+design before it routes (11 minutes in the next release run), and the ECO
+does not, so that is the next thing to try. A further first pass would
+have overlapped the next release run's
 detailed route, and the two together need more memory than the machine
 has.
 

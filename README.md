@@ -22,17 +22,21 @@ is made by `scripts/layout_picture.py`.
 The following table gives each target against its measured figure and the
 run that gave it. Bench figures come from the bench of commit 56b511f on the
 RTL of commit 75f94ab (mutants from the sign-off run). Physical figures come
-from the release run, a clean clone of commit e1a9fa5 built by `make views`
-and `make signoff` (`runs/release_e1a9fa5.rst`), which took the
+from the first release run, a clean clone of commit e1a9fa5 built by `make
+views` and `make signoff` (`runs/release_e1a9fa5.rst`), which took the
 global-route settings of commit 27818dd before its global route, and from
 its ECO copy. The release run's leaf balancing buffers shared their nets'
 names, so its final netlist could not be read; the ECO copy (variant
-`base-eco`, made by `flow/eco.tcl` with the repair off) renamed them,
-placed the filler cells again and changed nothing else, and its sign-off
-run (`signoff run signoff/dwp.toml -D variant=base-eco`) gives the sign-off
-figures below. That step also changed the copy's routing (see Status), so
-the copy's figures are read on a layout close to, but not the same as, the
-release run's. Nothing is signed off.
+`base-eco`) renamed them, and its sign-off run (`signoff run
+signoff/dwp.toml -D variant=base-eco`) gives the sign-off figures below.
+That copy's database step also rewrote the routed wires, since it
+extracted parasitics before writing the database (`runs/eco_e1a9fa5.rst`),
+so its layout-check figures stand for the copy alone; its timing, power and
+IR figures come from the same wires in another order. The step is fixed in
+commit 428a3c9, whose copy's DEF equals the release run's line for line. A
+second release run (`runs/release_6190ef9.rst`), one uninterrupted `make
+signoff` from a clean clone of commit 6190ef9, is in detailed route, and
+its stage figures so far stand in its record. Nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -56,13 +60,13 @@ release run's. Nothing is signed off.
 | Global route | no overflow | 0 (831 mm of wire) | release | met |
 | Detailed route | no violation | 0 after eight passes (2 h 36 min on 12 threads) | release | met |
 | DRC | no class beyond a stock block's | passed (90 of 450 windows) | sign-off, release | met |
-| LVS | clean | passed on the release GDS; the ECO copy's GDS lacks 18 M2 wires | sign-off | open on the copy |
-| Routing check | no router rule broken | passed on the release run; thousands of corner-spacing markers on the ECO copy | sign-off | open on the copy |
+| LVS | clean | passed on the release GDS; the ECO copy's GDS lacks 18 M2 wires (its step's fault, fixed) | sign-off | open on the copy |
+| Routing check | no router rule broken | passed on the release run; thousands of corner-spacing markers on the ECO copy (its step's fault, fixed) | sign-off | open on the copy |
 | Equivalence | final netlist equals RTL | passed | sign-off, ECO copy | met |
-| RTL comparison | final netlist's next states equal the RTL's | 2 outputs, 3,835 registers and 36 macro inputs differ (not traced) | sign-off, ECO copy | open |
+| RTL comparison | final netlist's next states equal the RTL's | 2 outputs, 3,835 registers and 36 macro inputs differ: about 1,300 RTL registers that synthesis merged, tied off or renamed have no partner (`runs/synth_keep_registers.rst`) | sign-off, ECO copy | open |
 | Gate-level runs, final netlist | every run passes | 12 of 12 from three random starts and all ones | sign-off, ECO copy | met |
 | Scan shift | every chain shifts | 8 chains (14,441 flops) shift from scan_in to scan_out | `check_scan.py`, ECO copy | met |
-| Testbench | every run passes | 12 of 12, 42.4 s in the sign-off run (loaded machine) | sign-off | met, over the 40 s budget |
+| Testbench | every run passes, under 40 s | 12 of 12; 37.2 s beside a detailed route, 38.2 s and 42.4 s in loaded sign-off runs | `make bench`, sign-off | met, over the 40 s budget when loaded |
 | Gate-level runs | every run passes | 12 of 12 on the synthesized netlist | sign-off | met on synthesis |
 | Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | sign-off | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | sign-off | met, survivors listed |
@@ -96,23 +100,34 @@ modes at SS, TT and FF. The RTL is frozen.
 
 Open: timing (setup -12.0 ps on 7 endpoints, hold -61.8 ps on 525 at FF,
 mostly shift paths across the clock tree's late leaves), 42 pins over the
-slew limit, port-register skew, clock slew, static IR drop (4.66% on VSS),
-the sign-off run's RTL comparison (not yet traced, while equivalence
-passed) and the ECO copy's layout, whose database step changed the routing
-(thousands of corner-spacing markers, 18 M2 shapes missing from its GDS),
-so `flow/eco.tcl` is not fit for use until that is traced; every miss stands in
-`signoff/pending` with its figure. `make eco` with its repair has not been
-run. The release run was stopped at global route and continued with the
-routing change of commit 27818dd, so it is not a single uninterrupted `make
-signoff`. Its leaf balancing buffers carried their nets' names, which broke
-every check that reads the final netlist and the own scan and clock
-scripts, so those figures come from the renamed ECO copy; the naming is
-fixed in the flow (commit 33c67ae) and the banks' own clock buffers
-(commit 5833742) came after the release run's tree, and neither has been
-through a full run. Hold buffers take 7.52% of the cell area against 8%,
-and the bench took 42.4 s in the loaded sign-off run against its 40 s
-budget.
+slew limit, port-register skew, clock slew, static IR drop (4.66% on VSS)
+and the sign-off run's RTL comparison; every miss stands in
+`signoff/pending` with its figure. The comparison fails because stock
+synthesis leaves about 1,300 RTL registers without a partner of the same
+name, while equivalence with the synthesized netlist passes. Name-keeping
+synthesis passes (`DWP_KEEP_REGISTERS=1` in `flow/synth.tcl`, off by
+default) gave every flop an RTL name, but raised the starting utilization
+to 49.40% against 48% within a point, so they are not in the flow.
 
+The timing ECO (`make eco`) now keeps the routed wires exactly: the first
+ECO copy's defects (18 M2 shapes missing, thousands of spacing markers) came
+from extracting parasitics in the session that wrote the database, and the
+script reads the SPEF instead. Its repair closed setup and hold on
+sign-off's parasitics of the release database (7 cells resized, 409 hold
+buffers), but its detailed route stopped twice with DRT-1231 on a register
+pin that the ECO did not touch, so no repaired database exists yet
+(`runs/eco_e1a9fa5.rst`).
+
+The first release run was stopped at global route and continued with the
+routing change of commit 27818dd, so it is not a single uninterrupted `make
+signoff`, and its leaf balancing buffers carried their nets' names. The
+second release run from a clean clone of commit 6190ef9 (naming fix, each
+bank on its own clock buffer) ran as one `make signoff`. At global route it
+held setup at -10.5 ps and hold at -22.2 ps after 294 hold buffers (first
+run: +0.1 and -61.1 ps after 3,188). Its detailed route was left with 13
+violations after its fifth pass and was still working when this README was
+last written. Hold buffers took 7.52% of the cell area against 8% in the
+first run.
 
 ## Layout of the repository
 

@@ -66,11 +66,81 @@ Pass       This run    First release run
 3          38          34
 4          13          7
 5          13          1
-6          (working)   0
+6          0           0
 =========  ==========  ==========================
 
 The first pass took 46 minutes (37 in the first run, which had the machine
-to itself), and the peak so far is 38.6 GB. After the fifth pass the 13
-violations were six M2 end-of-line keep-outs, one M2 end-of-line, four
-metal spacings on M3 and M4 and two rechecks. The sixth pass, the first on
-stubborn tiles, took about 11 minutes.
+to itself). After the fifth pass the 13 violations were six M2 end-of-line
+keep-outs, one M2 end-of-line, four metal spacings on M3 and M4 and two
+rechecks, and the sixth pass, the first on stubborn tiles, cleared them in
+about 11 minutes. Detailed route took 3 hours 10 minutes in all (33 CPU
+hours, peak 39.5 GB).
+
+Final stage and views
+=====================
+
+Filler cells took 20 s and the final report 7.8 minutes. With each corner
+reading its own SPEF, the flow's own report read setup -23.5 ps at
+``u_span_seq.context_ready[2]_reg/D`` and hold -26.4 ps at
+``u_line_list.g_slot[6].way_bits[57]_reg/SI`` (first run: -15.7 and
+-42.4 ps). ``make views`` wrote the GDS, abstract LEF, Liberty and SPEF of
+each corner, netlist and SDC in 9 minutes, beside the sign-off run.
+
+Sign-off
+========
+
+``signoff run signoff/dwp.toml -D variant=base`` took 45 minutes and ended::
+
+    SIGNOFF FAIL dwp (not signed off): 19 passed; failed: routing, drc, lvs; open: rtl, ir, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Routing, DRC and LVS failed only on the pending rows of the first release
+run's ECO copy, under which this run found nothing, so those rows are
+removed. The open items were::
+
+    fail setup/func/SS: -0.023519 ns (at least 0), u_span_seq.answer_way[0]_reg/QN to u_span_seq.context_ready[2]_reg/D; 9 of 29653 endpoints miss, by 0.1132 ns in all
+    fail hold/func/FF: -0.026367 ns (at least 0), u_line_list.g_slot[3].way_bits[41]_reg/QN to u_line_list.g_slot[6].way_bits[57]_reg/SI; 207 of 29653 endpoints miss, by 0.7052 ns in all
+    fail slew/func/SS: 50 pins over; worst _116893_/A2 0.5189 ns (at most 0.32), _158205_/B1 0.5173 ns (at most 0.32)
+    fail slew/func/TT: 135.07 ps (at most 60), u_tag_lookup.line_valid[59]_reg/CLK; 119 of 14447 pins over
+    fail drop/VDD: 3.3929 % (at most 3), 23.7 mV at u_tag_lookup.tag_0.u_ram (178.067, 87.552)
+    fail drop/VSS: 4.6596 % (at most 3), 32.6 mV at u_tag_lookup.tag_0.u_ram (178.067, 87.168)
+    fail registers: 3700 of 13432 registers' next states differ from the RTL: g_lane[0].u_lane.fx[1], ...
+
+Hold at SS and TT missed by 11.5 and 20.9 ps on the same shift path, and the
+shift mode gave the same figures as the functional mode. The port-register
+skew passed (30.1 ps), where the first run's ECO copy missed it by 4.7 ps.
+The following table gives the sign-off figures against that copy's.
+
+=================================  ==================  ==================
+Figure                             First run's copy    This run
+=================================  ==================  ==================
+Setup at SS                        -12.0 ps, 7         -23.5 ps, 9
+Hold at FF                         -61.8 ps, 525       -26.4 ps, 207
+Hold TNS at FF                     -6.5 ns             -0.71 ns
+Slew over 0.32 ns at SS            42 pins             50 pins
+Clock slew over 60 ps at TT        148 pins            119 pins
+Port-register skew                 51.9 ps             30.1 ps
+Static drop, VDD and VSS           3.39%, 4.66%        3.39%, 4.66%
+Final cells                        107,114             103,758
+Hold buffers, share of area        7.52%               5.92%
+Power at TT                        -                   58.2 mW
+=================================  ==================  ==================
+
+The RTL comparison failed as in the first run, for the register pairing
+traced in ``synth_keep_registers.rst``: 1,330 RTL registers had no partner.
+Equivalence, crossings, structure, power, parasitics, gate-level runs of
+both netlists (24 of 24), coverage (100.0% of lines, 99.7% of branches),
+mutants (28 of 30, 18 of 20) and the bench (12 of 12 in 40.6 s) passed.
+
+Own checks
+==========
+
+``make own-checks`` read the final database and sign-off's netlist and
+SPEF. The reset, cell-mix (1.53% SLVT, 5.92% hold buffers), layout and
+floorplan checks passed. The clock script read::
+
+    slow  clk   sinks  13966 (8 macro)   insertion   423.2 to   531.8 ps, mean   459.4   skew  108.6 ps (limit 47.2)
+    fast  clk   sinks  13966 (8 macro)   insertion   263.7 to   352.6 ps, mean   287.6   skew   88.9 ps (limit 47.2)
+    slow  AXI4     191 port sinks on clk,  -32.1 to  +13.0 ps from the mean, spread  45.1 ps (limit 47.2 from the mean)
+
+so the skew fell from 139.9 to 108.6 ps at SS and the port registers are
+within their budget, while the latest leaves still lie 70 ps after the mean.

@@ -166,12 +166,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 93,891 cells synthesized
      - ``synth_keep_registers.rst``
-   * - release 2, clean clone of 6190ef9
-     - detailed route (working)
-     - -14.8 placed, -1.1 after the tree, -10.5 routed globally
-     - -43 placed, -1.2 after the tree, -11.1 routed globally
-     - -11.7 placed, -1.7 after the tree, -22.2 routed globally
+   * - release 2, one make signoff from a clean clone of 6190ef9
+     - sign-off
+     - -14.8 placed, -10.5 routed globally, -23.5 signed off
+     - -43 placed, -11.1 routed globally, -113.2 signed off
+     - -11.7 placed, -22.2 routed globally, -26.4 signed off at FF
      - 0
-     - 13 after the fifth pass
-     - 10,029 + 294 hold buffers
+     - 0 after seven passes
+     - 103,758 cells; 11,605 hold buffers (5.92%)
      - ``release_6190ef9.rst``

@@ -144,3 +144,10 @@ floorplan checks passed. The clock script read::
 
 so the skew fell from 139.9 to 108.6 ps at SS and the port registers are
 within their budget, while the latest leaves still lie 70 ps after the mean.
+
+The scan shift simulation of sign-off's final netlist passed::
+
+    PASS: scan chains of 1994, 1993, 1994, 1993, 1994, 1993, 1993, 487 flops shift from scan_in to scan_out
+
+``make signoff`` ended with status 2, from the sign-off verdict and the
+clock script, 6 hours 6 minutes after it began.

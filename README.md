@@ -24,14 +24,13 @@ run that gave it. Bench figures come from the bench of commit 56b511f on the
 RTL of commit 75f94ab. Physical and sign-off figures come from the second
 release run (release 2, `runs/release_6190ef9.rst`): one uninterrupted
 `make signoff NUM_CORES=12` from a clean clone of commit 6190ef9, with
-`make views` beside it once the GDS was written (6 h 6 min in all), whose
-sign-off run gave
-SIGNOFF FAIL only on three pending rows that it found nothing under
-(routing, DRC and LVS, rows of the first release run's ECO copy) and
-SIGNOFF OPEN items otherwise. The commits after 6190ef9 change the ECO
-stage, add synthesis passes that are off by default and leave the default
-netlist byte for byte the same, and change documents and records. Nothing
-is signed off.
+`make views` beside it once the GDS was written (6 h 6 min in all). Its
+sign-off run failed only on three pending rows under which it found
+nothing (routing, DRC and LVS, rows of the first release run's ECO copy,
+now removed) and left rtl, ir, slack, clocks, electrical and record open.
+The commits after 6190ef9 change the ECO stage, add synthesis passes that
+are off by default and leave the default netlist byte for byte the same,
+and change documents and records. Nothing is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|

@@ -12,7 +12,7 @@ export FLOW_VARIANT
 
 .PHONY: check model-test bench mutants coverage design early model \
         synth floorplan placed place groute cts route final eco views floorplan-check \
-        own-checks selftest signoff signoff-eco clean
+        own-checks selftest signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -81,7 +81,10 @@ early: $(PLACED)
 # Own checks of targets that signoff does not measure
 # ----------------------------------------------------------------------------
 
-FINAL       := $(RESULTS)/6_final.odb
+# The timing ECO's copy of the routed database is the one that is signed
+# off, checked and handed off.
+ECO_RESULTS := $(RESULTS)-eco
+FINAL       := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/dwp
 
 # Every check runs, and the target fails if any of them failed. The scan and
@@ -90,7 +93,7 @@ own-checks:
 	@status=0; \
 	$(PYTHON) scripts/check_reset_x.py || status=1; \
 	$(PYTHON) scripts/check_cells.py $(FINAL) || status=1; \
-	$(PYTHON) scripts/check_layout.py $(FINAL) --synth $(RESULTS)/1_synth.odb || status=1; \
+	$(PYTHON) scripts/check_layout.py $(FINAL) --synth $(ECO_RESULTS)/1_synth.odb || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(FINAL) \
 	  --spef slow=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef fast=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
@@ -134,27 +137,15 @@ views-check:
 # ----------------------------------------------------------------------------
 
 # signoff exits 0 on SIGNOFF OPEN, where every failure is on signoff/pending.
-# The self-tests follow the flow, since the floorplan case turns a bank of
-# the placed design.
-signoff: final
+# The flow ends with the timing ECO (flow/eco.tcl), which reads the final
+# stage's SPEF. The self-tests follow the flow, since the floorplan case
+# turns a bank of the placed design.
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory selftest || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT)-eco --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -C flow check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-# The same on the timing ECO's copy of the routed database. The ECO reads
-# sign-off's SPEF of each corner where a sign-off run has written them.
-SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
-ECO_SPEF     = $(if $(SIGNOFF_SPEF),DWP_ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
-                 DWP_ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef)
-
-signoff-eco:
-	$(MAKE) -C flow eco $(ECO_SPEF)
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT)-eco --out $(SIGNOFF_OUT)-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(FLOW_VARIANT)-eco SIGNOFF_OUT=$(SIGNOFF_OUT)-eco || status=1; \
 	exit $$status
 
 clean:

@@ -3,23 +3,29 @@
 # ============================================================================
 #
 # The functional constraints, with the scan enable and scan inputs left
-# free. Sign-off holds scan_en constant in both modes (0 in func, 1 in
-# shift), so neither mode alone would let the flow see the whole design:
-# with scan_en free the flow times the functional data pins and the scan
-# data pins of every scan flop together, so that shift paths get hold
-# repair, and the scan_en net itself is buffered by design repair, which
-# skips a net held by case analysis. test_mode stays at 0: it only selects
-# the reset bypass and the scan_out gates, which sign-off times in shift.
+# free. Sign-off holds scan_en at 0 in func and times its transitions in
+# shift, so neither mode alone would let the flow see the whole design:
+# with scan_en free the flow times the functional data pins, the scan data
+# pins and the scan_en paths to every scan flop and clock gate together,
+# so that all of them get hold repair and the scan_en net is buffered by
+# design repair, which skips a net held by case analysis. test_mode stays
+# at 0. It only selects the reset bypass and the scan_out gates, which
+# sign-off times in shift.
 
 source constraints/dwp_func.sdc
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in*}]
 
-# scan_en is constant in each sign-off mode, so a transition on it is never
-# timed there. Its paths are left out here too; design repair still buffers
-# the net for slew, capacitance and fanout.
-set_false_path -from [get_ports scan_en]
+# scan_en: like scan_in below, against the mean arrival of each clock, and
+# each register against its own clock only, as in the shift mode.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 100 $scan_enable
+set_input_delay {*}$core_outside -min 0   $scan_enable
+set_input_delay {*}$apb_outside  -max 100 -add_delay $scan_enable
+set_input_delay {*}$apb_outside  -min 0   -add_delay $scan_enable
+set_false_path -from [get_clocks clk]  -through $scan_enable -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 # scan_in: the shift-mode budget, counted from the mean arrival at the
 # registers of the chain's clock. Only the minimum matters to the flow (hold

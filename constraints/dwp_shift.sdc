@@ -11,9 +11,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Every scan flop shifts and every clock gate is open while scan_en is high.
-set_case_analysis 1 [get_ports scan_en]
 # test_mode holds both internal resets inactive and enables scan_out.
+# scan_en stays free, so that the shift paths, the capture paths and the
+# clock gates' test enables are all timed against its transitions.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/dwp_common.sdc
@@ -42,5 +42,19 @@ set_input_delay  {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable on both clocks
+# ----------------------------------------------------------------------------
+# scan_en reaches the registers of both chain clocks. It carries the shift
+# budget against each, and each register is timed against its own clock
+# only, since the tester moves scan_en in step with the clock it shifts.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 5000 $scan_enable
+set_input_delay {*}$core_outside -min 0    $scan_enable
+set_input_delay {*}$apb_outside  -max 5000 -add_delay $scan_enable
+set_input_delay {*}$apb_outside  -min 0    -add_delay $scan_enable
+set_false_path -from [get_clocks clk]  -through $scan_enable -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 source constraints/dwp_crossings.sdc

@@ -275,19 +275,24 @@ gives the modes.
 Mode   File           clk ps    pclk ps     scan_en  test_mode
 =====  =============  ========  ==========  =======  =========
 func   dwp_func.sdc   943       10,000      0        0
-shift  dwp_shift.sdc  10,000    10,000      1        1
+shift  dwp_shift.sdc  10,000    10,000      timed    1
 =====  =============  ========  ==========  =======  =========
 
+In the shift mode ``scan_en`` is an input like the others, with the shift
+budget against both clocks. Each register it reaches is timed against its
+own clock only, so the shift paths, the functional data pins and the clock
+gates' test enables are all timed against the transitions of ``scan_en``
+before and after each capture.
+
 The flow builds against ``dwp_flow.sdc``, which is the functional mode
-with ``scan_en`` and ``scan_in`` left free. Sign-off holds ``scan_en``
-constant in each mode, so neither mode alone shows the flow every path: with
-the enable free, the functional data pins and the scan data pins of every
-flop are timed together, shift paths get hold repair, and design repair
-buffers the ``scan_en`` net, which it skips while the net is held by case
-analysis. ``scan_en`` is a false path there, because it is constant in both
-sign-off modes. ``scan_in`` has a minimum delay of 0 and a maximum of 100 ps
-from the mean arrival of its chain's clock. ``test_mode`` stays at 0. The
-placement check reads the two mode files.
+with ``scan_en`` and ``scan_in`` left free. Neither sign-off mode alone
+shows the flow every path. With the enable free, the functional data pins,
+the scan data pins and the ``scan_en`` paths of every flop and clock gate
+are timed together at the core clock, so all of them get hold repair, and
+design repair buffers the ``scan_en`` net, which it skips while the net is
+held by case analysis. ``scan_en`` and ``scan_in`` have a minimum delay of 0
+and a maximum of 100 ps from the mean arrival of each clock, and
+``test_mode`` stays at 0. The placement check reads the two mode files.
 
 6.2 Ports
 ---------
@@ -304,7 +309,8 @@ Ports                    Mode   Clock    In ps   Out ps   Load fF
 ``out_*``                func   clk      470     470      10
 ``apb_*``, ``irq``       func   pclk     5,000   5,000    10
 ``scan_out``             func   chain's          5,000    10
-every port               shift  own      5,000   5,000    10
+``scan_en``              shift  both     5,000
+every other port         shift  own      5,000   5,000    10
 =======================  =====  =======  ======  =======  =========
 
 In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held
@@ -527,10 +533,7 @@ The placement check fails on an SDC object that matches nothing, any
 ``check_setup`` warning (an unconstrained endpoint, a port without a delay),
 a path between the clocks without a bound, a macro that is not fixed, lies
 outside the core, is off the manufacturing grid or overlaps another, and a
-supply pin or grid that is not connected. In the shift mode OpenSTA passes
-no edge through a clock gate whose test enable is held high, so the check
-holds the gates' test enable pins low, which lets their clocks pass as they
-do in shift.
+supply pin or grid that is not connected.
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings to
 the starting utilization (48% within a point), the 5:1 aspect, the keep-outs

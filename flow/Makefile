@@ -105,18 +105,23 @@ eco-run:
 
 # Each corner's SPEF and timing view, and each mode's SDC, are written in a
 # session of their own. The mode sessions read the slow corner's SPEF.
+# The views are those of the ECO copy. They are made from the copy that is
+# there, and the ECO runs first only where there is none.
 VIEWS ?= $(ROOT)/build/views
-VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl DWP_VIEWS=$(VIEWS)
+VIEWS_RUN = $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/views.tcl DWP_VIEWS=$(VIEWS)
 
-views: final
+$(ECO_RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory eco
+
+views: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_SS DWP_VIEW_CORNER=SS
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_TT DWP_VIEW_CORNER=TT
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_FF DWP_VIEW_CORNER=FF
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_func DWP_VIEW_MODE=func
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_shift DWP_VIEW_MODE=shift
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dwp.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dwp.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dwp.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dwp.v
 
 check:
 	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk

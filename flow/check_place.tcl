@@ -29,15 +29,6 @@ foreach line [split $sdc_log "\n"] {
 
 estimate_parasitics -placement
 
-# With scan_en held high, OpenSTA passes no edge through a clock gate, so
-# every flop behind a gate would launch nothing in shift mode. Here the
-# gates' test enables are held low instead, so that their clocks pass as
-# they do in shift.
-if {$mode eq "shift"} {
-  suppress_message STA 1521
-  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-}
-
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]

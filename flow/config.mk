@@ -23,8 +23,8 @@ endif
 export VERILOG_FILES = $(wordlist 2,$(words $(DWP_SOURCES)),$(DWP_SOURCES))
 
 # The flow builds against dwp_flow.sdc: the functional constraints with the
-# scan enable left free, so that shift paths get hold repair and scan_en is
-# buffered. Sign-off reads the two mode files.
+# scan enable left free, so that shift and scan_en paths get hold repair and
+# scan_en is buffered. Sign-off reads the two mode files.
 export SDC_FILE      = $(DWP_ROOT)/constraints/dwp_flow.sdc
 export DWP_FLOW_SDC  = $(DWP_ROOT)/constraints/dwp_flow.sdc
 export DWP_FUNC_SDC  = $(DWP_ROOT)/constraints/dwp_func.sdc

@@ -5,6 +5,7 @@
 module dwp_job_ctrl (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         power_rst_n,
     input  logic         scan_enable,
 
     // Request and configuration from the APB side
@@ -313,8 +314,11 @@ module dwp_job_ctrl (
     logic        aborted_q;
     logic        axi_error_q;
 
+    // A core reset leaves the status of the last job alone, because the APB
+    // side can still copy it after the reset has begun. Only a start or the
+    // power-on reset clears it.
     always_ff @(posedge clk) begin
-        if (!rst_n || accept) begin
+        if (!power_rst_n || accept) begin
             refused_q <= '0;
             window_q <= '0;
             aborted_q <= 1'b0;

@@ -182,5 +182,5 @@ Other targets:
 | `make views-check` | The views read back as a parent reads them, against sign-off's folder (`scripts/check_views.py`) |
 | `make own-checks` | Reset, cell-mix, layout, clock-tree and scan-shift scripts on the final build |
 | `make selftest` | Each own check on its bad input |
-| `make signoff` | Rebuild to GDS, the full sign-off run and the own checks |
-| `make eco`, `make signoff-eco` | Timing ECO on a copy of the routed database, and its sign-off |
+| `make eco` | Timing ECO on a copy of the routed database (`build/flow/results/asap7/dwp/base-eco`) |
+| `make signoff` | Rebuild to GDS with the timing ECO, the full sign-off run of the ECO copy and the own checks |

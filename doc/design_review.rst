@@ -63,9 +63,10 @@ by their ``+test`` plusarg.
        took the old burst's remaining beats.
      - Serious
      - Every burst carries a read epoch in ``m_axi_arid[0]``, flipped each
-       time the core leaves reset. Beats of an old epoch, or with no burst
-       outstanding, are dropped (Interface, section 4.2). Finding R3 later
-       added a count of outstanding bursts that a core reset alone keeps.
+       time the APB side sees the core leave reset. Beats of an old epoch, or
+       with no burst outstanding, are dropped (Interface, section 4.2).
+       Finding R3 later added a count of outstanding bursts that a core
+       reset alone keeps.
      - Testbench run ``core_reset``
    * - L2
      - A toggle-based start gave a phantom job after either reset alone.

@@ -156,10 +156,10 @@ Offset   Name            Access  Contents
 0x060    H22             RW      Row 2, column 2, signed Q2.30
 =======  ==============  ======  =============================================
 
-Every register resets to zero on ``presetn``. ID, STATUS, REFUSED and WINDOW
-are read-only. CTRL is write-only. Writes update only the bytes whose strobe
-is set. A write of CTRL or IRQ_STATUS acts only when the strobe of byte 0 is
-set, and without it completes without error and has no effect. The job
+Every register but ID resets to zero on ``presetn``. ID, STATUS, REFUSED and
+WINDOW are read-only. CTRL is write-only. Writes update only the bytes whose
+strobe is set. A write of CTRL or IRQ_STATUS acts only when the strobe of byte
+0 is set, and without it completes without error and has no effect. The job
 registers may be read at any time, also while BUSY.
 
 3.2 Error responses
@@ -181,7 +181,8 @@ Write of CTRL.START with an invalid job     See section 3.3
 Read of REFUSED or WINDOW while CORE_RESET  The core is in reset
 ==========================================  ==================================
 
-A write of CTRL with both START and ABORT set is taken as ABORT alone. A write
+The three rows of CTRL.START apply only when the strobe of byte 0 is set. A
+write of CTRL with both START and ABORT set is taken as ABORT alone. A write
 of CTRL.ABORT while idle has no effect and completes without error.
 
 3.3 Supported job
@@ -231,9 +232,10 @@ IRQ_STATUS.ERROR       job end with STATUS.AXI_ERROR     write of 1
 =====================  ================================  ==============================
 
 REFUSED and WINDOW saturate at 0xFFFF. While BUSY is high they still hold
-the counts of the job before. ``irq`` is high while any bit of IRQ_STATUS &
-IRQ_ENABLE is set, and follows a change of either register at the next
-``pclk`` edge.
+the counts of the job before. After an abort they count only the part of the
+job done before it, which is not defined. ``irq`` is high while any bit of
+IRQ_STATUS & IRQ_ENABLE is set, and changes at the same ``pclk`` edge as
+IRQ_STATUS or IRQ_ENABLE.
 
 4 Behaviour at the ports
 ========================
@@ -276,7 +278,8 @@ dropped in each of the following cases:
 A beat with ``rresp`` of SLVERR (2) or DECERR (3) is used as returned, the
 same as an OKAY beat, and sets STATUS.AXI_ERROR. EXOKAY (1) is taken as OKAY.
 The job continues in every case. A dropped beat never sets STATUS.AXI_ERROR,
-whatever its response.
+whatever its response. Beats that arrive while CTRL.ABORT waits for them
+belong to the job, and SLVERR or DECERR among them sets STATUS.AXI_ERROR.
 
 The NoC must return every burst as ``m_axi_arlen`` + 1 beats with
 ``m_axi_rlast`` on the last, in order within an ID. An ``m_axi_rlast`` while
@@ -323,21 +326,21 @@ which ``rst_n`` is sampled high. P1 and Q1 are the same edges of ``pclk`` for
 ``presetn``. An edge that falls within the setup time of the synchronizer
 can move every later event by one cycle.
 
-=====================================  =======  ==============================
-Event                                  Edge     Note
-=====================================  =======  ==============================
-Last rise of ``m_axi_arvalid``         E1
-Last transfer on AXI or the stream     E2       Core works normally until then
-``m_axi_rready``, ``out_valid`` low    E2
-Core registers take reset values       E3       Core reset state set
-Core leaves reset                      R4       First normal edge is R5
-``m_axi_rready`` high                  R5       First beat accepted at R6
-Core reset state clear                 R36      32 cycles after R4
-``apb_pready``, ``irq`` low            P2
-APB registers take reset values        P3
-APB side leaves reset                  Q4
-``apb_pready`` high                    Q7       First transfer completes at Q8
-=====================================  =======  ==============================
+==================================================  =====  =====================================
+Event                                               Edge   Note
+==================================================  =====  =====================================
+Last rise of ``m_axi_arvalid``                      E1     An address offered may be taken later
+Last stream transfer and last beat used by the job  E2     Core works normally until then
+``m_axi_rready``, ``out_valid`` low                 E2
+Core registers take reset values                    E3     Core reset state set
+Core leaves reset                                   R4     First normal edge is R5
+``m_axi_rready`` high                               R5     First beat accepted at R6
+Core reset state clear                              R36    32 cycles after R4
+``apb_pready``, ``irq`` low                         P2
+APB registers take reset values                     P3
+APB side leaves reset                               Q4
+``apb_pready`` high                                 Q7     First transfer completes at Q8
+==================================================  =====  =====================================
 
 The core reset state is read as STATUS.CORE_RESET through a two-stage
 synchronizer on ``pclk``, so STATUS.CORE_RESET rises at the second or third
@@ -362,22 +365,27 @@ outstanding there. At any other time the two resets must not be low
 together, and one must not fall within a ``clk`` period of the other rising,
 or the overlap is taken as a power-on reset.
 
-The read epoch is held in the ``pclk`` domain and flips each time the core
-leaves reset, before any job can start. Neither reset alone can start a job.
+The read epoch is held in the ``pclk`` domain. It is 0 after ``presetn`` and
+flips when the APB side sees the core reset state clear, which is before any
+job can start. A core reset that clears while the APB side is in reset
+therefore does not flip it. Neither reset alone can start a job.
 A core reset during the start handshake cancels the start, and BUSY then
 falls with no interrupt.
 
 4.4 Abort
 ---------
 
-CTRL.ABORT aborts a running job, and ``presetn`` does the same without
-raising any status (section 4.3). The core stops planning
-tiles and issuing bursts (an address already offered on ``m_axi_arvalid``
-completes, since AXI does not allow it to be withdrawn), lets a stream transfer already offered complete,
+CTRL.ABORT aborts a running job, and ``presetn`` does the same without raising
+any status (section 4.3). The core stops planning tiles and issuing bursts (an
+address already offered on ``m_axi_arvalid`` completes, since AXI does not
+allow it to be withdrawn), lets a stream transfer already offered complete,
 offers no further rows, waits until every outstanding beat has been accepted,
-clears the cache and returns to idle. After CTRL.ABORT, STATUS.ABORTED is
-then set and IRQ_STATUS.DONE rises. Rows produced before the abort are correct. The number
-of rows produced by an aborted job is not defined.
+clears the cache and returns to idle. The abort takes effect within 4 ``clk``
+cycles of the ``pclk`` edge that completes the CTRL.ABORT write, or of edge P2
+of ``presetn``, and no new row or address is offered after that. After
+CTRL.ABORT, STATUS.ABORTED is then set and IRQ_STATUS.DONE rises. Rows
+produced before the abort are correct. The number of rows produced by an
+aborted job is not defined.
 
 4.5 Where requests meet
 -----------------------
@@ -391,9 +399,9 @@ Case                                             Outcome
 CTRL.START and CTRL.ABORT in one write           ABORT alone
 CTRL.ABORT before the core has taken the start   The job starts and is aborted at once, ABORTED is set and DONE rises
 CTRL.ABORT while an abort is running             No further effect, no error
-CTRL.ABORT and the job's natural end together    The job ends, ABORTED may be either value
+CTRL.ABORT and the job's natural end together    The job ends. ABORTED is clear if its last row had been transferred and its last beat accepted before the abort took effect (section 4.4), and set otherwise
 IRQ_STATUS write 1 and a new event on one bit    The bit stays set
-IRQ_ENABLE write and a new event in one cycle    ``irq`` follows both new values at the next edge
+IRQ_ENABLE write and a new event in one cycle    ``irq`` follows both new values at that edge
 Read of REFUSED or WINDOW while BUSY             The counts of the job before
 Job register write in the cycle START is taken   Not possible, the write is one APB transfer
 presetn during the start handshake               No job starts, or the started job is aborted

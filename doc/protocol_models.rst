@@ -121,8 +121,8 @@ at zero, stalls behind older tiles until a retirement, and reallocates a line
 whose tile retired while it was still filling. Three tiles over one way put a
 stall behind two older tiles. Set 1 lets a tile hold two blocks and two misses
 merge into one burst, so that the beats of one burst land in two lines. Core
-resets and ``presetn`` can come in any state, which brings beats of an old
-epoch back across a reset and a new job.
+resets and ``presetn`` can come in any state that decision 3 allows, which
+brings beats of an old epoch back across a reset and a new job.
 
 The first cut had two ways in each set and four blocks. With two tiles it had
 explored 8.9 million states after 240 seconds without finishing, so the model
@@ -182,6 +182,8 @@ testbench.
 * The start handshake, the APB side and the crossing of the abort, which
   arrives as one step, and the stream transfer that an abort lets finish.
 * The capacity of the line list in entries, and read error responses.
+* The count of outstanding bursts and the stale window of the AR port stage,
+  in whose place the model assumes the reset spacing of decision 3.
 
 2 Lookup pipeline model
 =======================
@@ -381,13 +383,19 @@ of the tag lookup and the read master.
        waits for its beats.
    * - 3
      - Two changes of the epoch register (a core reset, or a ``presetn`` that
-       returns it to its reset value) must be further apart than the longest
-       read latency of the NoC, because the one-bit epoch is then reused
-       (5.2). The Interface document states this limit in section 4.3.
+       returns it to its reset value) reuse the one-bit epoch, and a beat from
+       before both can then return with the running epoch (5.2). The stale
+       window of the AR port stage takes the place of a limit on the spacing
+       of resets. After a core reset no address is offered and every beat is
+       dropped until each burst offered before it has returned, for any
+       number of resets (Conesus-DWP Interface, section 4.3). The model
+       leaves the window out and assumes instead that the register changes
+       to an epoch only when no burst of that epoch is still at the NoC
+       (``RESET_SPACING``).
    * - 4
      - Beats of another epoch, and beats with no burst outstanding, are
-       accepted and dropped in every state. Within the limit of decision 3
-       the model shows that no beat of the running epoch arrives with no
+       accepted and dropped in every state. Under the assumption of decision
+       3 the model shows that no beat of the running epoch arrives with no
        burst outstanding, so it treats one as an error.
    * - 5
      - A merged burst stays open while the next lookup of its tile is pending,
@@ -499,9 +507,11 @@ The steps are as follows.
 
 Two core resets give the same trace. With beats that find no burst dropped,
 as the read master does, the verifier instead reports a new job's burst in
-epoch 0 that takes the old burst's beat into its own line. No change to the
-design is made. The limit of decision 3 stands, and the testbench checks two
-resets with the second one after every beat of the first epoch has returned.
+epoch 0 that takes the old burst's beat into its own line. In the design the
+core reset of step 3 opens the stale window of decision 3, which drops the old
+beat and offers no new burst until it has returned. The testbench covers the
+case with two core resets while every burst of a job is held (Conesus-DWP
+Verification, section 3.2).
 
 5.3 Tag write and younger read in one cycle
 -------------------------------------------

@@ -150,11 +150,12 @@ guarantees that no group can wait for a block that the window cannot hold.
 Tiles are planned, looked up, fetched, interpolated and retired in raster
 order. Up to eight tiles are outstanding between planning and retirement. The
 planner projects a tile's corners, tests the refusal rules and issues the
-blocks of its box row by row from the lowest address. Each block is looked up
-once. A hit gains a reference on its line. A miss allocates a line, gains a
-reference and joins the miss queue, where adjacent misses of one box row merge
-into one burst. Returning beats are gathered per block and written to all four
-banks in one cycle. The line of every block goes into the line list.
+blocks of its box row by row, each from its lowest block column. Each block is
+looked up once. A hit gains a reference on its line. A miss allocates a line,
+gains a reference and joins the miss queue, where adjacent misses of one box
+row merge into one burst. Returning beats are gathered per block and written
+to all four banks in one cycle. The line of every block goes into the line
+list.
 
 The coordinate unit and the span sequencer take the next planned tile as soon
 as the current tile's last group is issued, so consecutive tiles follow

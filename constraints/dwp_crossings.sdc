@@ -58,8 +58,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_first_st
 # A synchronizer's first stage has no hold relation to the other clock.
 set_false_path -hold -from [get_clocks clk] -to $apb_first_stages
 
-# The core holds the tile counts of the last job while it is idle, and the
-# APB side copies them once it has seen the synchronized end of the job.
+# The core holds the tile counts of the last job from before the done
+# toggle until the next start, and a core reset leaves them alone. The APB
+# side copies them once it has seen the synchronized end of the job.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_count_copy
 # The counts are stable while they are copied.
 set_false_path -hold -from [get_clocks clk] -to $apb_count_copy

@@ -214,7 +214,11 @@ and written with the border value (Conesus-DWP Specification, section 2.4).
 A job ends when its last row has been transferred on the stream and no read
 beat is outstanding, or when an abort completes. The following table gives
 when each status bit and count is set and cleared. A core reset or
-``presetn`` that cuts a job short sets none of them (section 4.3).
+``presetn`` that cuts a job short sets none of them (section 4.3). A core
+reset that comes after a job has ended at the ports but before the APB side
+has seen its end (up to 4 ``pclk`` cycles) either cuts the job short, with
+no bit set, or lets the end be reported with all of the job's status and
+counts.
 
 =====================  ================================  ==============================
 Bit or field           Set or loaded                     Cleared
@@ -380,7 +384,7 @@ any status (section 4.3). The core stops planning tiles and issuing bursts (an
 address already offered on ``m_axi_arvalid`` completes, since AXI does not
 allow it to be withdrawn), lets a stream transfer already offered complete,
 offers no further rows, waits until every outstanding beat has been accepted,
-clears the cache and returns to idle. The abort takes effect within 4 ``clk``
+clears the cache and returns to idle. The abort takes effect within 6 ``clk``
 cycles of the ``pclk`` edge that completes the CTRL.ABORT write, or of edge P2
 of ``presetn``, and no new row or address is offered after that. After
 CTRL.ABORT, STATUS.ABORTED is then set and IRQ_STATUS.DONE rises. Rows

@@ -501,8 +501,9 @@ after the hold repair. The case analysis on ``test_mode`` is lifted for it,
 since design repair skips a net held constant and the inverted
 ``test_mode`` net to the reset gates is long. The ``eco``
 target copies the routed database into a variant of its own, where
-``flow/eco.tcl`` reads the routed design's SPEF (the final stage's, or
-sign-off's for each corner under ``make signoff-eco``) and, where setup or
+``flow/eco.tcl`` reads the final stage's SPEF for both corners (or
+sign-off's of each corner, given as ``DWP_ECO_SPEF_SLOW`` and
+``DWP_ECO_SPEF_FAST``) and, where setup or
 hold misses, repairs in place. Unchanged cells are locked so that only new
 and resized cells move, every net of a new, resized or moved cell loses its
 wires, and the router routes those nets again. Pin access is computed
@@ -513,9 +514,9 @@ points. That session first takes the wires off every net with a wire end
 exactly on the border of a routing box, on a pin of the same net, because
 the router's first pass on a routed design takes up such a pin in a box
 that holds none of its access points and stops (DRT-1231, section 9.5).
-The stock final report and GDS steps then finish the copy, and ``make
-signoff-eco`` signs it off. The
-ECO session extracts no parasitics itself, because the extractor rewrites
+The stock final report and GDS steps then finish the copy. The ECO is the
+last stage of ``make signoff``, and sign-off, the own checks and ``make
+views`` read its copy. The ECO session extracts no parasitics itself, because the extractor rewrites
 every net's wires in the database in its own order, and a database written
 after it lost the router's patch shapes and line-end extensions (section
 9.5). ``make -C flow eco-run`` repeats the ECO on the routed database that is

@@ -304,13 +304,13 @@ The following table lists the three internal resets. Each comes from a
 two-stage synchronizer, the only flops that assert asynchronously, followed
 by two plain scan flops on the same clock.
 
-===============  ======  =====================  ===============================
+===============  ======  =====================  =================================================================
 Reset            Clock   Asynchronous input     Clears
-===============  ======  =====================  ===============================
-``core_rst_n``   clk     ``rst_n``              Every core flop except the AR port stage
+===============  ======  =====================  =================================================================
+``core_rst_n``   clk     ``rst_n``              Every core flop that ``power_rst_n`` does not clear
 ``apb_rst_n``    pclk    ``presetn``            Every APB flop
-``power_rst_n``  clk     ``rst_n | presetn``    AR port stage and its burst count
-===============  ======  =====================  ===============================
+``power_rst_n``  clk     ``rst_n | presetn``    AR port stage, its burst count, the last job's counts and flags
+===============  ======  =====================  =================================================================
 
 The synchronizer alone would drop its output between clock edges, and the
 flops behind it would then see the assertion in different cycles. The two
@@ -357,9 +357,10 @@ APB side lowers the request when it sees the acknowledge. The core accepts a
 request only after it has seen the request low since its own reset, and the
 APB side lowers its request when it sees the core in reset, so neither reset
 alone can start a job. BUSY, the end of a job and the core's reset state
-return through synchronizers. The counters of the last job are held stable
-in the core while it is idle and are copied by the APB side when it sees the
-end of the job.
+return through synchronizers. The counts and flags of the last job are
+cleared only by a job start and the power-on reset. They are held stable in
+the core from before the done toggle until the next start, across a core
+reset too, and are copied by the APB side when it sees the end of the job.
 
 4.3 Pipeline depth
 ------------------

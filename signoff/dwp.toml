@@ -134,7 +134,7 @@ scheme   = "qualified"
 from     = ["refused_count*_reg", "u_apb_regs.window_count*_reg"]
 to       = ["u_apb_regs.refused_q*_reg", "u_apb_regs.window_q*_reg"]
 gated_by = ["u_apb_regs.done_sync_reg"]
-reason   = "tile counts, held by the core from before the done toggle until the next start, copied once the synchronized toggle has ended the job"
+reason   = "tile counts, held by the core from before the done toggle until the next start, across a core reset too, copied once the synchronized toggle has ended the job"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -39,7 +39,9 @@ foreach line [split $setup_log "\n"] {
 }
 
 # Each path between the two clocks must be a crossing with a maximum delay.
-foreach {launch capture} {clk pclk pclk clk} {
+# In shift both ports carry one clock, so there is no such path.
+set clock_pairs [expr {[llength [get_clocks -quiet pclk]] ? {clk pclk pclk clk} : {}}]
+foreach {launch capture} $clock_pairs {
   set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
               -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   foreach end $ends {

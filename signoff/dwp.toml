@@ -105,11 +105,14 @@ reason   = "APB reset, asserted asynchronously at u_apb_reset_sync, released on 
 # ----------------------------------------------------------------------------
 # pclk to clk
 # ----------------------------------------------------------------------------
+# In shift the tester drives both clock ports in step as one clock, so the
+# crossings below exist in func only.
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["start_request_reg", "abort_request_reg", "u_apb_reset_sync.retime[1]_reg"]
 to       = ["u_job_ctrl.u_start_sync.stage[0]_reg", "u_job_ctrl.u_abort_sync.stage[0]_reg", "u_job_ctrl.u_apb_reset_sync.stage[0]_reg"]
+modes    = ["func"]
 reason   = "start and abort requests held until acknowledged, and the APB reset state, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -117,6 +120,7 @@ scheme   = "qualified"
 from     = ["src_base*_reg", "src_width*_reg", "src_height*_reg", "src_stride*_reg", "tiles_x*_reg", "tiles_y*_reg", "homography*_reg", "border*_reg", "arcache*_reg", "arprot*_reg", "arqos*_reg", "arid_high*_reg", "epoch_reg"]
 to       = ["cfg_*_reg"]
 gated_by = ["u_job_ctrl.request_sync_reg"]
+modes    = ["func"]
 reason   = "job registers, held by the APB side while the request is up, copied through a clock gate that the start synchronizer enables"
 
 # ----------------------------------------------------------------------------
@@ -127,6 +131,7 @@ reason   = "job registers, held by the APB side while the request is up, copied 
 scheme   = "synchroniser"
 from     = ["start_ack_reg", "done_toggle_reg", "aborted_reg", "axi_error_reg", "core_reset_state_reg"]
 to       = ["u_apb_regs.u_ack_sync.stage[0]_reg", "u_apb_regs.u_done_sync.stage[0]_reg", "u_apb_regs.u_aborted_sync.stage[0]_reg", "u_apb_regs.u_axi_error_sync.stage[0]_reg", "u_apb_regs.u_core_reset_sync.stage[0]_reg"]
+modes    = ["func"]
 reason   = "acknowledge, done toggle, abort and error flags and the core reset state, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -134,6 +139,7 @@ scheme   = "qualified"
 from     = ["refused_count*_reg", "u_apb_regs.window_count*_reg"]
 to       = ["u_apb_regs.refused_q*_reg", "u_apb_regs.window_q*_reg"]
 gated_by = ["u_apb_regs.done_sync_reg"]
+modes    = ["func"]
 reason   = "tile counts, held by the core from before the done toggle until the next start, across a core reset too, copied once the synchronized toggle has ended the job"
 
 # ----------------------------------------------------------------------------

@@ -223,8 +223,8 @@ Stream (``out_*``)  clk    470          470           10         BUFx2
 APB and ``irq``     pclk   5,000        5,000         10         BUFx2
 ==================  =====  ===========  ============  =========  =========
 
-In scan shift every port has 5,000 ps in and out against its chain's clock
-at 10 ns, and ``scan_en`` has 5,000 ps in against both clocks. ``clk`` and ``pclk`` are driven by a BUFx4 in the budgets. The
+In scan shift ``clk`` and ``pclk`` are timed as one 10 ns clock, and every
+port, ``scan_en`` among them, has 5,000 ps in and out against it. ``clk`` and ``pclk`` are driven by a BUFx4 in the budgets. The
 setup uncertainty is 28 ps and the hold uncertainty 8 ps on both clocks.
 
 4.4 Budgets timed on the views
@@ -279,7 +279,7 @@ resets low together, and must not assert one within a ``clk`` period of
 releasing the other, or the overlap is taken as a power-on reset.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied low. In scan
-shift both clocks run at 100 MHz and ``test_mode`` is high. ``scan_en`` is
+shift both clocks run at 100 MHz in step, and ``test_mode`` is high. ``scan_en`` is
 high while the eight chains shift from ``scan_in[n]`` to ``scan_out[n]`` and
 low for each capture, and its transitions are timed against the budget of
 section 4.3. Chains 0 to

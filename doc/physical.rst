@@ -267,22 +267,23 @@ and they must be printed again whenever the M9 straps move.
 ---------
 
 The constraints are in ``constraints/``. Both modes read ``dwp_common.sdc``
-(uncertainty, drivers, loads, derates) and ``dwp_crossings.sdc`` (reset
-inputs and crossings). Times are in ps and loads in fF. The following table
+(uncertainty, drivers, loads, derates), and the functional mode reads
+``dwp_crossings.sdc`` (reset inputs and crossings). Times are in ps and loads in fF. The following table
 gives the modes.
 
-=====  =============  ========  ==========  =======  =========
-Mode   File           clk ps    pclk ps     scan_en  test_mode
-=====  =============  ========  ==========  =======  =========
-func   dwp_func.sdc   943       10,000      0        0
-shift  dwp_shift.sdc  10,000    10,000      timed    1
-=====  =============  ========  ==========  =======  =========
+=====  =============  ========  ==============  =======  =========
+Mode   File           clk ps    pclk ps         scan_en  test_mode
+=====  =============  ========  ==============  =======  =========
+func   dwp_func.sdc   943       10,000          0        0
+shift  dwp_shift.sdc  10,000    clock of clk    timed    1
+=====  =============  ========  ==============  =======  =========
 
-In the shift mode ``scan_en`` is an input like the others, with the shift
-budget against both clocks. Each register it reaches is timed against its
-own clock only, so the shift paths, the functional data pins and the clock
-gates' test enables are all timed against the transitions of ``scan_en``
-before and after each capture.
+The tester drives ``clk`` and ``pclk`` in step during scan, so the shift
+mode puts one clock on both ports. Paths between the two sides are ordinary
+paths there, and only the reset inputs keep a bound. ``scan_en`` is an input
+like the others, so the shift paths, the functional data pins and the clock
+gates' test enables are all timed against its transitions before and after
+each capture.
 
 The flow builds against ``dwp_flow.sdc``, which is the functional mode
 with ``scan_en`` and ``scan_in`` left free. Neither sign-off mode alone
@@ -291,8 +292,11 @@ the scan data pins and the ``scan_en`` paths of every flop and clock gate
 are timed together at the core clock, so all of them get hold repair, and
 design repair buffers the ``scan_en`` net, which it skips while the net is
 held by case analysis. ``scan_en`` and ``scan_in`` have a minimum delay of 0
-and a maximum of 100 ps from the mean arrival of each clock, and
-``test_mode`` stays at 0. The placement check reads the two mode files.
+and a maximum of 100 ps from the mean arrival of each clock. The setup of
+``scan_en`` is left out there, because the unbuffered net would otherwise
+bind timing-driven placement, while sign-off times it in shift with about
+4.5 ns to spare. ``test_mode`` stays at 0. The placement check reads the two
+mode files.
 
 6.2 Ports
 ---------
@@ -309,8 +313,7 @@ Ports                    Mode   Clock    In ps   Out ps   Load fF
 ``out_*``                func   clk      470     470      10
 ``apb_*``, ``irq``       func   pclk     5,000   5,000    10
 ``scan_out``             func   chain's          5,000    10
-``scan_en``              shift  both     5,000
-every other port         shift  own      5,000   5,000    10
+every port               shift  clk      5,000   5,000    10
 =======================  =====  =======  ======  =======  =========
 
 In the functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held
@@ -324,9 +327,9 @@ BUFx4_ASAP7_75t_L.
 
 ``rst_n`` and ``presetn`` assert asynchronously at their reset synchronizers,
 and their paths are bounded by ``set_max_delay -ignore_clock_latency`` of
-943 ps with no hold check. Each path between ``clk`` and ``pclk`` ends at a
-named crossing register and has the same bound. The following table gives
-the crossings.
+943 ps with no hold check, in both modes. In the functional mode each path
+between ``clk`` and ``pclk`` ends at a named crossing register and has the
+same bound. The following table gives the crossings.
 
 =========  =======================================  ==========================
 Direction  Capturing registers                      Kind

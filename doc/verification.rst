@@ -193,7 +193,7 @@ table. The last column gives the design review findings that a run covers.
      - SLVERR and DECERR beats (AXI_ERROR, ERROR and ``irq`` under each enable), EXOKAY taken as OKAY, START clearing AXI_ERROR, a scale-2.5 job wholly refused, a bird's-eye job with 42 of 64 tiles refused, and a perspective job with 33 groups under the window rule
      - L3
    * - ``+test=core_reset``
-     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` just after ``arready`` rises with more bursts queued, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced and ``rst_n`` through a job in test mode
+     - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` just after ``arready`` rises with more bursts queued, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced, ``rst_n`` through a job in test mode and ``rst_n`` 10 to 50 cycles after a job's end
      - L1, L2, R3 to R6
    * - ``+test=apb_reset``
      - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job, and ``presetn`` through a job in test mode
@@ -360,6 +360,18 @@ applies. The ``apb_reset`` run does the same with ``presetn``: the job
 registers and IRQ_ENABLE must read back unchanged while ``presetn`` is low,
 and a 2x2-tile job is started and must end with its interrupt. The bench
 does not judge ``scan_out`` while ``test_mode`` is high.
+
+``rst_n`` after a job's end. A 3x3-tile perspective job over a 32x32-block
+plane, with 7 refused tiles and one span under the window rule, alternates
+with the same job at H11 = 0.7 (6 refused, 2 spans). After each job has
+ended at the ports, ``rst_n`` is pulsed low for two ``clk`` cycles at every
+offset from 10 to 50 cycles after the last row, with ``pclk`` moved by 0,
+3.4 or 6.8 ns against ``clk`` in turn. Once STATUS.CORE_RESET has cleared,
+IRQ_STATUS must read 0 or DONE. With DONE, REFUSED and WINDOW must hold the
+counts of that job, and without it those of the last job reported. An end
+more than 4 ``pclk`` cycles (40 ns) before the reset must be reported, and
+the sweep must see both outcomes. In the bench run recorded in
+``runs/reset_after_end.rst`` the end was reported at 35 of the 41 offsets.
 
 3.3 Extrapolated last group
 ---------------------------

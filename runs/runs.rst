@@ -301,3 +301,12 @@ that the stage was not reached or the figure does not apply.
      - 0 after five passes
      - 1 Vt swap, 134 hold buffers
      - ``eco_54dd3e4.rst``
+   * - Bench case, ``rst_n`` 10 to 50 cycles after a job's end
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fails on the RTL of 3136e7c, passes on 737b7d4; bench 19.75 s
+     - ``reset_after_end.rst``

@@ -179,13 +179,21 @@ module dwp_tb;
     end
   end
 
-  // pclk starts out of phase with clk, as the two are unrelated
+  // pclk starts out of phase with clk, as the two are unrelated. A run moves
+  // it against clk by setting pclk_delay_ns, which lengthens one low phase.
+  real pclk_delay_ns;
+
   initial begin
     pclk = 1'b0;
+    pclk_delay_ns = 0.0;
     #3.3;
     forever begin
       #5.0 pclk = 1'b1;
       #5.0 pclk = 1'b0;
+      if (pclk_delay_ns > 0.0) begin
+        #(pclk_delay_ns);
+        pclk_delay_ns = 0.0;
+      end
     end
   end
 
@@ -238,6 +246,15 @@ module dwp_tb;
   task automatic leave_core_reset(real offset_ns);
     @(posedge pclk);
     #(offset_ns) rst_n = 1'b1;
+  endtask
+
+  // rst_n low across a number of clk edges, asserted and released off an edge
+  task automatic pulse_core_reset(int edges, real offset_ns);
+    #(offset_ns) rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(offset_ns) rst_n = 1'b1;
+    job_running = 0;
+    expected_rows.delete();
   endtask
 
   // --------------------------------------------------------------------------

@@ -480,6 +480,127 @@ task automatic run_eviction_job(string what);
       fail($sformatf("%s: block %0d,1 read %0d times, expected twice", what, bx, reads_of_block(job_count, bx, 1)));
 endtask
 
+// Two jobs over one plane that differ only in H11. The view tilts away along
+// x, so the edge rule refuses every tile beyond the first column. H11 = 1.0
+// also refuses tile (0, 2) and leaves one window span in tile (0, 1), and
+// H11 = 0.7 leaves two in tile (0, 2).
+function automatic job_t tilted_job(real h11);
+  job_t job;
+  job = make_job(BASE_A, 32, 32, 32, 3, 3, 8'h6E, ATTR);
+  job.h[0] = q16(1.0);
+  job.h[2] = q16(16.0);
+  job.h[4] = q16(h11);
+  job.h[5] = q16(48.0);
+  job.h[6] = q30(-0.02);
+  return job;
+endfunction
+
+// A two-cycle rst_n pulse 10 to 50 cycles after the last row of a job that
+// has ended at the ports, so that the APB side has seen the end or not. The
+// pclk phase steps through three values with the offset. A reported end
+// carries the job's counts and a lost one leaves those of the job before, so
+// the passes alternate between two jobs with different counts.
+task automatic reset_after_job_end();
+  job_t        jobs [2];
+  int          refused [2];
+  int          window [2];
+  real         delays [3];
+  int          reported;
+  int          shown_refused;
+  int          shown_window;
+  int          which;
+  int          polls;
+  logic [31:0] status;
+  logic [31:0] irq_status;
+  logic [31:0] value;
+  string       what;
+  delays = '{0.0, 3.4, 6.8};
+
+  // counts from the planner
+  jobs[0] = tilted_job(1.0);
+  jobs[1] = tilted_job(0.7);
+  for (int n = 0; n < 2; n++) begin
+    expect_job(jobs[n]);
+    refused[n] = expected_refused;
+    window[n]  = expected_window;
+  end
+  expected_rows.delete();
+  if (refused[0] != 7 || window[0] != 1 || refused[1] != 6 || window[1] != 2)
+    fail($sformatf("core_reset set-up: tilted jobs refuse %0d and %0d, window %0d and %0d",
+                   refused[0], refused[1], window[0], window[1]));
+
+  read_latency = 20;
+  apb_write(REG_IRQ_ENABLE, 0);
+  program_job(jobs[0]);
+  apb_read(REG_REFUSED, value);
+  shown_refused = value;
+  apb_read(REG_WINDOW, value);
+  shown_window = value;
+  reported = 0;
+
+  for (int offset = 10; offset <= 50; offset++) begin
+    which = offset % 2;
+    what  = $sformatf("core_reset %0d cycles after the last row, pclk delayed %0.1f ns", offset, delays[offset % 3]);
+
+    // job to its end at the ports
+    apb_write(REG_H00 + 12'h10, jobs[which].h[4]);
+    begin_job(jobs[which]);
+    apb_write(REG_CTRL, 32'h1);
+    pclk_delay_ns = delays[offset % 3];
+    while (expected_rows.size() != 0)
+      @(posedge clk);
+    while (clk_cycle < last_row_cycle + offset)
+      @(posedge clk);
+    if (bursts.size() != 0 || r_busy)
+      fail($sformatf("%s: set-up, %0d bursts outstanding at the reset", what, bursts.size()));
+    pulse_core_reset(2, 0.3);
+
+    // registers once the APB side has seen the reset end
+    repeat (3) @(posedge pclk);
+    apb_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 10)
+        fail($sformatf("%s: STATUS.CORE_RESET never cleared", what));
+    end while ((status & STATUS_CORE_RESET) != 0);
+    if (status !== 0)
+      fail($sformatf("%s: STATUS %h after the reset", what, status));
+    apb_read(REG_IRQ_STATUS, irq_status);
+    if (irq_status != 0 && irq_status != IRQ_DONE)
+      fail($sformatf("%s: IRQ_STATUS %h", what, irq_status));
+
+    // an end more than 4 pclk cycles before the reset is always reported
+    if (offset * period_ns > 40.0 && irq_status != IRQ_DONE)
+      fail($sformatf("%s: end not reported", what));
+
+    // counts of this job with DONE, else of the job before
+    if (irq_status == IRQ_DONE) begin
+      shown_refused = refused[which];
+      shown_window  = window[which];
+    end
+    apb_read(REG_REFUSED, value);
+    if (value !== shown_refused)
+      fail($sformatf("%s: IRQ_STATUS %h and REFUSED %0d, expected %0d", what, irq_status, value, shown_refused));
+    apb_read(REG_WINDOW, value);
+    if (value !== shown_window)
+      fail($sformatf("%s: IRQ_STATUS %h and WINDOW %0d, expected %0d", what, irq_status, value, shown_window));
+    if (irq_status == IRQ_DONE) begin
+      reported++;
+      apb_write(REG_IRQ_STATUS, IRQ_DONE);
+    end
+    if (verbose)
+      note($sformatf("%s: IRQ_STATUS %h", what, irq_status));
+  end
+
+  // both outcomes, or the offsets miss the APB side's view of the end
+  note($sformatf("core_reset after the job end: end reported at %0d of 41 offsets", reported));
+  if (reported == 0 || reported == 41)
+    fail($sformatf("core_reset set-up: end reported at %0d of 41 offsets, the sweep needs both outcomes", reported));
+  apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+endtask
+
 task automatic run_core_reset();
   job_t        first;
   job_t        second;
@@ -673,6 +794,9 @@ task automatic run_core_reset();
   wait_clk(20);
   set_test_mode(0);
   apb_expect(REG_STATUS, 0);
+
+  // rst_n after a job has ended at the ports
+  reset_after_job_end();
 
   // a clean job afterwards
   second = rotated_job(BASE_B, 30, 20, 3, 3, 33.0, 0.7, 8'h44);

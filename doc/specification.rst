@@ -296,21 +296,22 @@ dwp_reset_sync      Reset synchronizer, retiming flops and test bypass
 ---------------------
 
 Every control flop has a synchronous reset, because ASAP7 has no scan flop
-with an asynchronous reset. Datapath registers that are always written before
-they are read (block slots, pipeline coordinates and pixel data) have no
-reset, which saves a gate on each of several thousand flops.
+with an asynchronous reset. Registers that are always written before they
+are read (block slots, pipeline coordinates, pixel data and the status of
+the last job) have no reset, which saves a gate on each of several thousand
+flops.
 
 The following table lists the three internal resets. Each comes from a
 two-stage synchronizer, the only flops that assert asynchronously, followed
 by two plain scan flops on the same clock.
 
-===============  ======  =====================  =================================================================
+===============  ======  =====================  ===============================
 Reset            Clock   Asynchronous input     Clears
-===============  ======  =====================  =================================================================
-``core_rst_n``   clk     ``rst_n``              Every core flop that ``power_rst_n`` does not clear
+===============  ======  =====================  ===============================
+``core_rst_n``   clk     ``rst_n``              Every core flop except the AR port stage
 ``apb_rst_n``    pclk    ``presetn``            Every APB flop
-``power_rst_n``  clk     ``rst_n | presetn``    AR port stage, its burst count, the last job's counts and flags
-===============  ======  =====================  =================================================================
+``power_rst_n``  clk     ``rst_n | presetn``    AR port stage and its burst count
+===============  ======  =====================  ===============================
 
 The synchronizer alone would drop its output between clock edges, and the
 flops behind it would then see the assertion in different cycles. The two
@@ -358,9 +359,10 @@ request only after it has seen the request low since its own reset, and the
 APB side lowers its request when it sees the core in reset, so neither reset
 alone can start a job. BUSY, the end of a job and the core's reset state
 return through synchronizers. The counts and flags of the last job are
-cleared only by a job start and the power-on reset. They are held stable in
-the core from before the done toggle until the next start, across a core
-reset too, and are copied by the APB side when it sees the end of the job.
+cleared only when the next job starts, and no reset clears them, so they are
+held stable in the core from before the done toggle until the next start,
+across a core reset too. The APB side copies them when it sees the end of
+the job.
 
 4.3 Pipeline depth
 ------------------

@@ -308,7 +308,6 @@ module dwp #(
     dwp_job_ctrl u_job_ctrl (
         .clk              (clk),
         .rst_n            (core_rst_n),
-        .power_rst_n      (power_rst_n),
         .scan_enable      (scan_en),
         .start_request    (start_request),
         .abort_request    (abort_request),

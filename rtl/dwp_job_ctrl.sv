@@ -5,7 +5,6 @@
 module dwp_job_ctrl (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         power_rst_n,
     input  logic         scan_enable,
 
     // Request and configuration from the APB side
@@ -314,15 +313,14 @@ module dwp_job_ctrl (
     logic        aborted_q;
     logic        axi_error_q;
 
-    // A core reset leaves the status of the last job alone, because the APB
-    // side can still copy it after the reset has begun. Only a start or the
-    // power-on reset clears it.
+    // The status of a job is cleared only when the next job is accepted, and
+    // no reset clears it, because the APB side can still copy the status of
+    // an ended job after a core reset has begun. It is always cleared before
+    // it can be copied, so it needs no reset of its own.
     always_ff @(posedge clk) begin
-        if (!power_rst_n || accept) begin
+        if (accept) begin
             refused_q <= '0;
             window_q <= '0;
-            aborted_q <= 1'b0;
-            axi_error_q <= 1'b0;
         end else if (job_active_q) begin
             if (refused_pulse & (refused_q != 16'hFFFF)) begin
                 refused_q <= refused_q + 16'd1;
@@ -330,6 +328,14 @@ module dwp_job_ctrl (
             if (window_pulse & (window_q != 16'hFFFF)) begin
                 window_q <= window_q + 16'd1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            aborted_q <= 1'b0;
+            axi_error_q <= 1'b0;
+        end else if (job_active_q) begin
             if (axi_error_pulse) begin
                 axi_error_q <= 1'b1;
             end

@@ -10,16 +10,17 @@ REFUSED and WINDOW could read 0 with IRQ_STATUS.DONE set, when ``rst_n``
 fell between the APB side's sight of the done toggle and its copy of the
 counts two ``pclk`` edges later. The core cleared its job counters on the
 core reset, and the copy, taken without a synchronizer, then read the cleared
-value while the end itself still passed. The RTL of commit 737b7d4 clears
-the counters and the ABORTED and AXI_ERROR flags of the last job only on a
-start or the power-on reset.
+value while the end itself still passed. The RTL of commit 68798e1 clears
+the counters and the ABORTED and AXI_ERROR flags of the last job only when
+the next job is accepted, and no reset clears them.
 
 The case added to the ``core_reset`` run (Verification section 3.2) pulses
 ``rst_n`` for two ``clk`` cycles at each offset from 10 to 50 cycles after
 the last row, at three ``pclk`` phases in turn, and requires the job's counts
 whenever DONE is set. The bench was built with Verilator as sign-off builds
 it, once with the RTL of commit 3136e7c (the counters cleared by ``rst_n``)
-and once with that of 737b7d4. Before the mend only ``core_reset`` failed,
+and once with that of 737b7d4, which cleared them on a start or the
+power-on reset. Before the mend only ``core_reset`` failed,
 and the other eleven runs passed::
 
     90071.9 ns  core_reset 13 cycles after the last row, pclk delayed 3.4 ns: IRQ_STATUS 00000001 and REFUSED 0, expected 6
@@ -46,3 +47,34 @@ tree with the case passed the bench (16 of 16 items), with 19.75 s of
 simulation over the twelve runs, 3.39 s of it in ``core_reset``. Running all
 three ``pclk`` phases at every offset (123 passes) took ``core_reset`` to
 8.1 s and was not kept, so each offset is run at one phase.
+
+Synthesized area
+================
+
+CI's floorplan check failed commit 737b7d4, whose synthesis gave a starting
+utilization of 49.05% against 48% within one point::
+
+    FAIL starting utilization 49.05% is not 48.0% within 1.0 point
+
+The mend changes a few gates, while the synthesized cells grew by 600 and
+67 um2, spread over every cell type, which is ABC's response to a changed
+netlist. Three forms of the mend were synthesized side by side with the
+flow's synthesis (one thread each). The following table gives their areas.
+
+==========================================  =======  ==============
+Form                                        Cells    Cell area, um2
+==========================================  =======  ==============
+Before the mend (3136e7c)                   92,695   17,827.4
+Counters and flags on power-on or start     93,295   17,894.3
+Counters on power-on or start, flags as     92,875   17,860.7
+before (core reset or start)
+Counters on start, flags as before          93,291   17,901.6
+Counters and flags on start only            92,972   17,856.6
+==========================================  =======  ==============
+
+The last form was taken in commit 68798e1 (starting utilization about
+48.95%). It is the plain rule that a job's status is cleared when the next
+job starts, and it also keeps ABORTED and AXI_ERROR from changing between
+the done toggle and the APB side's copy, whatever their synchronizers
+resolve. The margin to the floorplan check's bound is about 0.05 point, so
+a later RTL change can cross it again.

@@ -310,3 +310,30 @@ that the stage was not reached or the figure does not apply.
      - -
      - fails on the RTL of 3136e7c, passes on 737b7d4; bench 19.75 s
      - ``reset_after_end.rst``
+   * - CI of 737b7d4, ``scan_en`` timed in shift against both clocks
+     - placement, early sign-off
+     - -65.8
+     - -3,063.4
+     - -12.4
+     - -
+     - -
+     - early run failed constrained (crossings in shift); utilization 49.05%
+     - ``scan_enable.rst``
+   * - Release of 1d58142, one clock in shift, stopped after the tree
+     - clock tree
+     - -49.6 placed, +0.3 after the tree
+     - -379.3 placed
+     - -1.7 after the tree
+     - -
+     - -
+     - 3,014 hold buffers at the tree
+     - ``scan_enable.rst``
+   * - Synthesis of three forms of the status mend
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,860.7, 17,901.6 and 17,856.6 um2 against 17,894.3
+     - ``reset_after_end.rst``

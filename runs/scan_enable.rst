@@ -1,0 +1,66 @@
+.. ============================================================================
+.. scan_enable.rst      Timing of scan_en in the shift mode
+.. ============================================================================
+
+=====================================
+Timing of scan_en in the shift mode
+=====================================
+
+Until commit 737b7d4 both sign-off modes held ``scan_en`` constant by case
+analysis (0 in func, 1 in shift), and the flow's SDC made it a false path,
+so no path from ``scan_en`` to the SE pins of the 14,443 scan flops or to
+the test enables of the clock gates was timed. Three versions of the
+constraints were tried on the placed database of CI runs, each judged by
+``signoff run --early`` and the flow's placement checks.
+
+Both clocks, paths across them false
+====================================
+
+The shift mode gave ``scan_en`` the 0 to 5 ns budget against both clocks
+and made the paths from one clock's input delay to the other clock's
+registers false. The flow's SDC gave it 0 to 100 ps against both clocks.
+CI's run of 737b7d4 failed the early run::
+
+    FAIL  constrained  18 of 19 items passed, 102 s
+      fail crossings/shift: clk to pclk: no bound on the paths to abort_request_reg/SE,
+      apb_prdata[0]_reg/SE and 501 more; pclk to clk: no bound on the paths to
+      _167598_/SE, _167599_/SE and 14084 more
+
+Sign-off takes a path between the two clocks as a crossing, which needs a
+``set_max_delay`` of at most 943 ps (the locked ``max_delay_ns``), and a
+5 ns input budget cannot meet that bound. The same run also placed worse
+than release 3. The probable cause, not traced further, is that
+timing-driven global placement weights the nets of the paths it sees as
+worst, and with ``scan_en`` timed for setup at 943 ps before the net is
+buffered, those included its 14,443 paths. The release run of 1d58142 below placed the same RTL and synthesis with the
+setup of ``scan_en`` false in the flow. The following table gives the
+placed figures of the functional mode.
+
+==================================  ============  ============  ============
+Placed figure                       Release 3     737b7d4 (CI)  1d58142
+==================================  ============  ============  ============
+WNS at SS, ps                       -20.0         -65.8         -49.6
+TNS at SS, ps                       -186.0        -3,063.4      -379.3
+Failing setup endpoints             not kept      174           40
+==================================  ============  ============  ============
+
+One clock in shift
+==================
+
+During scan the tester drives ``clk`` and ``pclk`` in step, so commit
+1d58142 puts one 10 ns clock on both ports in the shift mode. Every path
+between the two sides is then an ordinary path, every port including
+``scan_en`` carries the 0 to 5 ns budget against that clock, and only the
+reset inputs keep their 943 ps bound. The synchroniser and qualified
+crossings of the sign-off configuration are listed for func only. In the
+flow's SDC the setup of ``scan_en`` is a false path, and its hold is timed
+for repair. On CI's placed database of 737b7d4 the early run passed
+(constrained 19 of 19, exceptions 3 of 3, sdc 23 of 23), and the placement
+checks passed in both modes (shift: worst setup +837.4 ps, hold -12.4 ps
+before the tree).
+
+A release run of 1d58142 was stopped after its clock tree stage, when the
+RTL mend was changed for its synthesized area (``reset_after_end.rst``). Its
+clock tree stage ended at +0.3 ps setup and -1.7 ps hold with 3,014 hold
+buffers. Sign-off of ``scan_en`` in shift is recorded with the release run
+that followed.

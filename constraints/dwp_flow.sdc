@@ -17,17 +17,17 @@ source constraints/dwp_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in*}]
 
-# scan_en: the shift-mode minimum against the mean arrival of each clock,
-# for hold repair of its paths to every scan flop and clock gate. Its setup
-# is left out, because sign-off times it in shift with about 4.5 ns to
-# spare, while here the unbuffered net would bind timing-driven placement.
-# Each register is timed against its own clock only.
+# scan_en: the shift-mode budget, moved into this mode's periods. In shift
+# it has 5 ns of a 10 ns period from the mean arrival, so against clk at
+# 943 ps its maximum is 943 - 10000 + 5000 = -4057 ps, which leaves the
+# tree the same time to reach every scan flop and clock gate. pclk has the
+# shift period here too. The minimum of 0 gives its paths hold repair. Each
+# register is timed against its own clock only.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}$core_outside -max 100 $scan_enable
-set_input_delay {*}$core_outside -min 0   $scan_enable
-set_input_delay {*}$apb_outside  -max 100 -add_delay $scan_enable
-set_input_delay {*}$apb_outside  -min 0   -add_delay $scan_enable
-set_false_path -setup -from [get_ports scan_en]
+set_input_delay {*}$core_outside -max -4057 $scan_enable
+set_input_delay {*}$core_outside -min 0     $scan_enable
+set_input_delay {*}$apb_outside  -max 5000  -add_delay $scan_enable
+set_input_delay {*}$apb_outside  -min 0     -add_delay $scan_enable
 set_false_path -from [get_clocks clk]  -through $scan_enable -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 

@@ -291,12 +291,14 @@ shows the flow every path. With the enable free, the functional data pins,
 the scan data pins and the ``scan_en`` paths of every flop and clock gate
 are timed together at the core clock, so all of them get hold repair, and
 design repair buffers the ``scan_en`` net, which it skips while the net is
-held by case analysis. ``scan_en`` and ``scan_in`` have a minimum delay of 0
-and a maximum of 100 ps from the mean arrival of each clock. The setup of
-``scan_en`` is left out there, because the unbuffered net would otherwise
-bind timing-driven placement, while sign-off times it in shift with about
-4.5 ns to spare. ``test_mode`` stays at 0. The placement check reads the two
-mode files.
+held by case analysis. ``scan_in`` has a minimum delay of 0 and a maximum
+of 100 ps from the mean arrival of its chain's clock. ``scan_en`` has a
+minimum of 0 and the shift budget moved into the functional periods: in
+shift the tree has 10,000 - 5,000 ps after the mean arrival, so its maximum
+is 943 - 5,000 = -4,057 ps against ``clk`` and 5,000 ps against ``pclk``.
+Without that bound design repair buffered the net as a chain of about 45
+buffers, 5.3 ns long. ``test_mode`` stays at 0. The placement check reads
+the two mode files.
 
 6.2 Ports
 ---------

@@ -337,3 +337,21 @@ that the stage was not reached or the figure does not apply.
      - -
      - 17,860.7, 17,901.6 and 17,856.6 um2 against 17,894.3
      - ``reset_after_end.rst``
+   * - Release of 68798e1, stopped in the clock tree stage
+     - placement
+     - -26.7 (func), -370.5 (shift, ``scan_en``)
+     - -950.6 (func)
+     - -12.6
+     - -
+     - -
+     - ``scan_en`` buffered as a 45-buffer chain
+     - ``scan_enable.rst``
+   * - ``repair_timing`` on that placement with ``scan_en`` timed in the flow
+     - placement
+     - +0.4
+     - 0
+     - -
+     - -
+     - -
+     - 801 endpoints closed in 23 s, 19 cells resized
+     - ``scan_enable.rst``

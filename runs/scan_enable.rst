@@ -62,5 +62,40 @@ before the tree).
 A release run of 1d58142 was stopped after its clock tree stage, when the
 RTL mend was changed for its synthesized area (``reset_after_end.rst``). Its
 clock tree stage ended at +0.3 ps setup and -1.7 ps hold with 3,014 hold
-buffers. Sign-off of ``scan_en`` in shift is recorded with the release run
-that followed.
+buffers.
+
+Setup of scan_en in the flow
+============================
+
+The next release run, of commit 68798e1 with the same constraints, was
+stopped in its clock tree stage, because the shift mode's placement check
+showed ``scan_en`` failing setup::
+
+    Failing setup endpoints at slow by class: 705
+    top -> u_span_seq       256    -370.5  scan_en -> u_span_seq.load_data[502]_reg/SE
+    top -> u_patch_rf       339    -283.8  scan_en -> u_patch_rf.g_slot[0].data[487]_reg/SE
+    top -> top              110    -283.6  scan_en -> bank_write_data[287]_reg/SE
+
+With its setup false in the flow, design repair had buffered the net only
+for slew and capacitance, as a chain of about 45 buffers (BUFx5 and BUFx3,
+about 50 loads each), and the worst path reached its SE pin 5,284.9 ps after
+the port. The same chain stood in every earlier release, untimed.
+
+Commit 6796821 gives ``scan_en`` in the flow the shift budget moved into the
+functional periods: a maximum of 943 - 10,000 + 5,000 = -4,057 ps against
+``clk`` and 5,000 ps against ``pclk``. On a copy of that run's placed
+database, read with this SDC and placement parasitics, one
+``repair_timing -setup -max_passes 5 -skip_gate_cloning`` took 23 s::
+
+    worst slack max -370.5            (before)
+    tns max -110857.9
+    [INFO RSZ-0094] Found 801 endpoints with setup violations.
+    [INFO RSZ-0059] Removed 3 buffers.
+    [INFO RSZ-0040] Inserted 1 buffers.
+    [INFO RSZ-0051] Resized 19 instances: 3 up, 0 up match, 0 down, 16 VT
+    worst slack max 0.4               (after)
+    tns max 0.0
+
+The worst ``scan_en`` path then had +12.0 ps at SS. The clock tree stage
+of the flow runs the same repair. Sign-off of ``scan_en`` in shift is
+recorded with the release run of 6796821.

@@ -72,8 +72,10 @@ Counters on start, flags as before          93,291   17,901.6
 Counters and flags on start only            92,972   17,856.6
 ==========================================  =======  ==============
 
-The last form was taken in commit 68798e1 (starting utilization about
-48.95%). It is the plain rule that a job's status is cleared when the next
+The last form was taken in commit 68798e1. CI's run of that commit gave a
+starting utilization of 48.96% and passed. Its bench passed every run, the
+sweep again reported the end at 35 of 41 offsets, and the bench check gave
+21.3 s of simulation. It is the plain rule that a job's status is cleared when the next
 job starts, and it also keeps ABORTED and AXI_ERROR from changing between
 the done toggle and the APB side's copy, whatever their synchronizers
 resolve. The margin to the floorplan check's bound is about 0.05 point, so

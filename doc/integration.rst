@@ -17,9 +17,9 @@ edge, which carries the output stream. APB, the interrupt, the clocks, the
 resets and scan enter on the west short edge. The ports and their behaviour
 are given in the Conesus-DWP Interface document.
 
-Every figure below comes from the third release run (release 3, commit
-54dd3e4), either from its sign-off run or from the hand-off views that
-``make views`` built from its final database. Figures that include an
+Every figure below comes from the fourth release run (release 4, commit
+6796821), either from its sign-off run or from the hand-off views that
+``make views`` built from the timing ECO's copy of its routed database. Figures that include an
 SRAM arc or SRAM power rest on the abstract SRAM models and are estimates.
 The block is not signed off (section 7).
 
@@ -60,8 +60,8 @@ The timing models are written without drivers on the block's inputs, so
 every arc starts at the block's pin and the parent's own drivers apply. The
 SDC files are the constraints as sign-off read them, with each port budget
 counted from the register nearest the mean clock arrival (``-reference_pin``).
-Both files of release 3 equal sign-off's reading command by command (1,623
-constraints in the functional mode and 1,631 in shift). ``make
+Both files of release 4 equal sign-off's reading command by command (1,623
+constraints in the functional mode and 1,622 in shift). ``make
 views-check`` reads every view back as section 8 describes.
 
 3 Outline and pins
@@ -187,25 +187,33 @@ models' 5% derates.
 
 The parent must balance its own tree against these figures, so that its
 registers on the AXI4, stream and APB paths are clocked with the block's
-registers. The following table gives the clock arrival at the registers on
-each interface's paths, from the clock pin, in the sign-off parasitics of
-release 3 without derates, as ``scripts/check_clock_tree.py`` read them.
-Sign-off's port-skew item, with the budget's BUFx4 driver at the clock
-port, gave a mean arrival at the port registers of 408.1 ps at SS and
-269.4 ps at FF for ``clk``, and 205.7 and 124.9 ps for ``pclk``.
+registers. Sign-off's port-skew item, with the budget's BUFx4 driver at the
+clock port, gave a mean arrival at the port registers of 400.2 ps at SS,
+313.0 ps at TT and 263.1 ps at FF for ``clk``, and 205.7, 153.6 and
+124.2 ps for ``pclk``. The following table gives the spread of the
+registers on each interface's paths around their mean, and the whole tree's
+arrival, in the sign-off parasitics of release 4 without derates, as
+``scripts/check_clock_tree.py`` read them.
 
-=========  =====  ======  =========  =================  =========
-Interface  Clock  Corner  Registers  Arrival (ps)       Mean (ps)
-=========  =====  ======  =========  =================  =========
-AXI4       clk    SS      191        364.5 to 406.4     389.6
-Stream     clk    SS      153        375.0 to 389.9     382.9
-APB        pclk   SS      437        97.8 to 197.2      180.6
-All        clk    SS      13,960     331.6 to 435.5     384.7
-AXI4       clk    FF      191        246.5 to 280.7     267.0
-Stream     clk    FF      153        251.8 to 264.5     255.9
-APB        pclk   FF      437        66.5 to 127.7      116.2
-All        clk    FF      13,960     224.9 to 299.2     260.2
-=========  =====  ======  =========  =================  =========
+=========  =====  ======  =========  ==============================
+Interface  Clock  Corner  Registers  Arrival (ps)
+=========  =====  ======  =========  ==============================
+AXI4       clk    SS      191        mean -22.1 to +10.5
+Stream     clk    SS      153        mean -11.6 to +19.6
+APB        pclk   SS      437        mean -76.1 to +23.9
+All        clk    SS      13,970     337.9 to 406.9, mean 376.6
+All        pclk   SS      489        94.9 to 195.4, mean 171.5
+AXI4       clk    FF      191        mean -15.5 to +9.8
+Stream     clk    FF      153        mean -5.8 to +22.3
+APB        pclk   FF      437        mean -46.0 to +15.6
+All        clk    FF      13,970     228.9 to 281.1, mean 253.9
+All        pclk   FF      489        63.7 to 125.7, mean 110.1
+=========  =====  ======  =========  ==============================
+
+In scan shift the tester drives both clock ports in step, while the
+``pclk`` tree reaches its registers about 205 ps before the ``clk`` tree
+at SS. Paths from the APB side into the core then miss hold in shift
+(section 7), so a capture must not pulse both clocks together.
 
 4.3 Port budgets
 ----------------
@@ -288,7 +296,7 @@ section 4.3. Chains 0 to
 6 Power
 =======
 
-The sign-off power run of release 3 gave 57.9 mW at TT, with the activity
+The sign-off power run of release 4 gave 57.7 mW at TT, with the activity
 of sign-off's own workload run on the final netlist, of which 39.1 mW is in
 the SRAM macros. The macro figure includes
 the specification's estimates of 3.0 mW for each 256x128 data bank and
@@ -301,39 +309,38 @@ only at the points of section 3.3, 50 um apart on the M9 straps, as the
 parent grid is assumed to feed them until the SoC states its own pitch. On
 that feed release 2's grid gave 5.93% on VDD and 7.63% on VSS in sign-off's
 check, worst at tag array 0 (``u_tag_lookup.tag_0.u_ram``). The grid was
-then strengthened (section 3.3), and on release 3 sign-off's check gave
-2.11% on VDD (14.8 mV) and 2.42% on VSS (16.9 mV), still worst at tag array
+then strengthened (section 3.3), and on release 4 sign-off's check gave
+2.08% on VDD (14.6 mV) and 2.41% on VSS (16.9 mV), still worst at tag array
 0. In a hierarchy the two levels' drops add. The grid was sized for about
 2.5% so that the parent's grid up to the feed points may take about 0.5%,
 and the sign-off configuration holds the block to that 2.5% as a goal of
-its own (third review, T7), which release 3 met. Only this phase of the
+its own (third review, T7), which release 4 met. Only this phase of the
 parent's lattice was judged (section 3.3).
 
 7 Not signed off
 ================
 
-Release 3 did not sign off. The following table gives its open items as
+Release 4 did not sign off. The following table gives its open items as
 the project keeps them in ``signoff/pending``.
 
 =====================  ==============================================================
-Item                   Release 3 figure
+Item                   Release 4 figure
 =====================  ==============================================================
-Setup, func, SS        -18.9 ps at 4 of 29,782 endpoints, all inside the block
-Hold, func and shift   -11.3 ps at FF at 125 endpoints (TNS -0.53 ns), -1.6 ps at TT on
-                       one path, met at SS; all inside the block
-RTL comparison         999 of 14,512 registers' next states differ from the RTL, with 182
-                       RTL registers that synthesis merged with copies left unpaired,
+Hold, shift            -221.8 ps at SS and -170.3 ps at FF on 395 paths from the APB
+                       side's registers into the core's synchronizers and job copy, and
+                       -144.5 ps at SS on 36 APB outputs, from the two trees' different
+                       insertion under the one shift clock (section 4.2)
+RTL comparison         1,003 of 14,514 registers' next states differ from the RTL, with
+                       180 RTL registers that synthesis merged with copies left unpaired,
                        while equivalence passed and every output and macro input is equal
-Clock skew             103.9 ps at SS and 74.3 ps at FF against the project's 47.2 ps
+Clock skew             68.9 ps at SS and 52.2 ps at FF against the project's 47.2 ps
                        (own script; no sign-off limit)
 =====================  ==============================================================
 
-Slew, clock slew and the static drop, open in release 2, passed in release
-3. The port-register skew passed at 21.2 ps, so the port timing of section
-4 holds although the skew over the whole tree does not. A timing ECO of
-the routed database with sign-off's parasitics repaired the setup and hold
-misses to +0.9 and +6.0 ps before its route; its copy is not the one
-handed off (``runs/eco_54dd3e4.rst``).
+Setup and hold in the functional mode passed after the timing ECO (+1.9 ps
+at SS, +2.1 ps at FF), and so did shift setup, with ``scan_en`` timed. The
+port-register skew passed at 21.5 ps, so the port timing of section 4
+holds although the skew over the whole tree does not.
 
 8 Checks of the views
 =====================

@@ -240,8 +240,27 @@ same database rests on 4, 8 and 12 threads. The profile and the first two
 rows of bench sums ran on the same 4 CPUs during the first measurement's
 coverage and mutant steps, for about 3 CPU-minutes. The flow changes above
 were tried on one placed database only, not in a whole ``make check``. The
-20 minutes that CI aims at are not reached: synthesis (10 minutes on one
-thread) and global placement (10 to 12 minutes on 1.3 to 1.6 threads) alone
-take longer, and more threads do not shorten either. Shortening them would
-change the placed design that the placement checks and the early run judge,
-or drop those checks from CI, so CI stays at about 32 minutes.
+20 minutes that CI aims at were not reached in this run: synthesis (10
+minutes on one thread) and global placement (10 to 12 minutes on 1.3 to 1.6
+threads) alone took longer, and more threads do not shorten either.
+
+Runs of this record's later commits
+===================================
+
+Two clean clones of later commits passed ``.ci/run`` beside a release run
+that was in its synthesis and placement stages. The following table gives
+their times.
+
+=============  =========  ===========  ==========  =================
+Commit         Cores      Synthesis    Global      Whole run
+                                       placement
+=============  =========  ===========  ==========  =================
+68798e1        3          not kept     not kept    956 s
+6796821        2, nice    352 s        325 s       1,031 s
+=============  =========  ===========  ==========  =================
+
+Synthesis took 6 minutes and global placement 5.4 minutes, against 10 and
+10.5 minutes in the run above, with no change to either step. Both runs
+shared the machine with a release run, and the cause of the difference was
+not established. CI is now within the 20
+minutes it aims at on 2 or 3 cores. No run on an idle machine was made.

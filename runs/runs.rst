@@ -355,3 +355,21 @@ that the stage was not reached or the figure does not apply.
      - -
      - 801 endpoints closed in 23 s, 19 cells resized
      - ``scan_enable.rst``
+   * - Release 4, make signoff from a clean clone of 6796821, ECO included
+     - sign-off of the ECO copy
+     - +1.9 (func); +836.1 (shift)
+     - 0 (func)
+     - +2.1 at FF (func); -221.8 at SS (shift, 395 endpoints)
+     - 0
+     - 0 after seven passes, ECO route 0 after four; DRC and LVS passed
+     - 13,473.7 um2 standard cells, 2,613 hold buffers; drop 2.08% and 2.41%
+     - ``release_6796821.rst``
+   * - CI of 68798e1 and 6796821
+     - placement, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 956 s and 1,031 s
+     - ``ci_time.rst``

@@ -373,3 +373,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 956 s and 1,031 s
      - ``ci_time.rst``
+   * - Sign-off again on release 4's ECO copy, reset entries in both modes
+     - sign-off
+     - +1.9 (func)
+     - 0 (func)
+     - -221.8 at SS (shift)
+     - -
+     - -
+     - SIGNOFF OPEN: open rtl, slack, record
+     - ``signoff_rerun_6796821.rst``

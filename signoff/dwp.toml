@@ -93,13 +93,13 @@ reason = "scan chains are stitched after global placement"
 [[crossing]]
 scheme   = "reset"
 from     = ["rst_n"]
-modes    = ["func"]
+modes    = ["func", "shift"]
 reason   = "core reset, asserted asynchronously at u_core_reset_sync and, together with presetn, at u_power_reset_sync, both released on clk"
 
 [[crossing]]
 scheme   = "reset"
 from     = ["presetn"]
-modes    = ["func"]
+modes    = ["func", "shift"]
 reason   = "APB reset, asserted asynchronously at u_apb_reset_sync, released on pclk, and with rst_n at u_power_reset_sync on clk"
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ an APB slave on an asynchronous 100 MHz clock.
 
 ![Routed dwp](doc/figures/dwp_routed.png)
 
-The picture is the routed design of the third release run (cells and M1
+The picture is the routed ECO copy of the fourth release run (cells and M1
 to M3, filler cells left out). The four data banks stand upright in two facing
 pairs, the east pair flush with the east edge, and the register file,
 coordinate unit, lanes and output row sit in the channel between them. It
@@ -20,48 +20,54 @@ is made by `scripts/layout_picture.py`.
 ## Targets and results
 
 The following table gives each target against its measured figure and the
-run that gave it. Physical and sign-off figures come from the third release
-run (release 3, `runs/release_54dd3e4.rst`): one uninterrupted `make signoff
-NUM_CORES=12` from a clean clone of commit 54dd3e4, with `make views` beside
-it once the GDS was written (4 h 26 min in all). Its sign-off run left
-setup, hold, the RTL comparison and the record open; four checks failed
-only on pending rows that had nothing left under them, and those rows are
-removed. The block is not signed off.
+run that gave it. Physical and sign-off figures come from the fourth release
+run (release 4, `runs/release_6796821.rst`): one uninterrupted `make
+signoff NUM_CORES=14` from a clean clone of commit 6796821, the timing ECO
+included, with `make views` beside it (2 h 22 min in all). Sign-off read the
+ECO copy. Its verdict was SIGNOFF FAIL on the crossings check, whose reset
+entries named the functional mode only. With them listing both modes,
+sign-off was run again on the same database and gave SIGNOFF OPEN, 25
+checks passed, open: rtl, slack, record (`runs/signoff_rerun_6796821.rst`).
+The block is not signed off: hold in the shift mode, the RTL comparison
+and the record stay open.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained workload | at most 320 lane-cycles a tile | 259.5 (129.77 cycles at 2 lanes) | bench `workload`, release 3 | met |
-| Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak`, release 3 | met |
-| Fill latency | at most 12 cycles | 12 | bench `fill_latency`, release 3 | met, no margin |
-| Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -20.0 ps, TNS -186.0 ps | release 3 | met |
-| Setup, func and shift, SS | slack >= 0 | -18.9 ps, 4 of 29,782 endpoints | sign-off, release 3 | open |
-| Hold, func and shift, FF | slack >= 0 | -11.3 ps, 125 endpoints (TNS -0.53 ns); -1.6 ps at TT on one path; met at SS | sign-off, release 3 | open |
-| Slew and capacitance | 0.32 ns | no pin over at SS, TT or FF (worst 0.293 ns at SS) | sign-off, release 3 | met |
-| SLVT share | at most 28% of cells | 0.55% | release 3, final | met |
-| Hold buffers | under 8% of cell area | 1.33% (2,453) | release 3, final | met |
-| Port-register skew | 47.2 ps from the mean | 21.2 ps at SS | sign-off, release 3 | met |
-| Clock slew | 60 ps at TT | no pin over (worst 33.8 ps) | sign-off, release 3 | met |
-| Clock skew, own script | project budget 47.2 ps, insertion 377.2 ps | 103.9 ps skew, 435.5 ps insertion at SS; 74.3 ps skew at FF | `check_clock_tree.py`, release 3 | open |
-| Static IR drop | at most 3% per rail, at the 18 feed points of each net | 2.11% VDD, 2.42% VSS (tag array 0) | sign-off, release 3 | met |
-| Block's own drop goal | at most 2.5% | 2.42% | sign-off goals, release 3 | met |
-| Starting utilization | 48% | 48.88% | release 3 | met |
-| Die area (frozen outline) | 41,260 to 41,275 um2 | 41,268 um2 | sign-off goals, release 3 | met |
-| Core aspect ratio (frozen outline) | 4.95 to 5.05 | 4.998 | sign-off goals, release 3 | met |
-| Macro orientation | R0, R180, MX or MY | R0 and MY | release 3 | met |
-| Cell count | about 50,000 (estimate); synthesis at most 1.5 x 100,000 | 92,695 synthesized, 92,697 standard cells final (own cell check) | release 3 | over the estimate, size check passed |
-| Global route | no overflow | 0 (826 mm of wire) | release 3 | met |
-| Detailed route | no violation | 0 after seven passes (1 h 46 min on 12 threads) | release 3 | met |
-| DRC | no class beyond a stock block's | passed (90 of 450 windows) | sign-off, release 3 | met |
-| LVS | clean | passed | sign-off, release 3 | met |
-| Routing check | no router rule broken | passed | sign-off, release 3 | met |
-| Equivalence | final netlist equals RTL | passed (with 125 clock gate copies) | sign-off, release 3 | met |
-| RTL comparison | final netlist's next states equal the RTL's | outputs and macro inputs equal; 999 of 14,512 registers differ (957 unmatched, 42 different), with 182 RTL registers that synthesis merged with copies left without a partner (`runs/rtl_compare.rst`) | sign-off, release 3 | open |
-| Gate-level runs | every run passes | 12 of 12 on the synthesized and 12 of 12 on the final netlist | sign-off, release 3 | met |
-| Scan shift | every chain shifts | 8 chains (14,443 flops) shift from scan_in to scan_out | `check_scan.py`, release 3 | met |
-| Testbench | every run passes, under 40 s | 12 of 12; 40 s in the sign-off run | sign-off, release 3 | met, at the 40 s budget when loaded |
-| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | sign-off, release 3 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | sign-off, release 3 | met, survivors listed |
-| Power at TT | estimate | 57.9 mW on the workload | sign-off, release 3 | reported |
+| Sustained workload | at most 320 lane-cycles a tile | 259.5 (129.77 cycles at 2 lanes) | bench `workload`, release 4 | met |
+| Peak rate | 256 / LANES cycles a tile | 128.00 | bench `peak`, release 4 | met |
+| Fill latency | at most 12 cycles | 12 | bench `fill_latency`, release 4 | met, no margin |
+| Core clock at SS, placed | within about 5% (-47 ps) before the tree | WNS -45.5 ps, TNS -3,501.9 ps | release 4 | met, by 1.7 ps |
+| Setup, func, SS | slack >= 0 | +1.9 ps | sign-off, release 4 | met |
+| Hold, func, FF | slack >= 0 | +2.1 ps (+17.6 at SS, +11.4 at TT) | sign-off, release 4 | met |
+| Setup, shift, SS | slack >= 0 | +836.1 ps; `scan_en` +3,563.8 ps | sign-off, release 4; `scan_en` by an own OpenSTA query | met |
+| Hold, shift, FF and SS | slack >= 0 | -221.8 ps at SS, -170.3 ps at FF on 395 paths from the APB side into the core; APB outputs -144.5 ps at SS; `scan_en` +33.7 ps at FF | sign-off, release 4 | open |
+| Slew and capacitance | 0.32 ns | no pin over at SS, TT or FF (worst 0.287 ns at SS) | sign-off, release 4 | met |
+| SLVT share | at most 28% of cells | 0.83% | release 4, own cell check | met |
+| Hold buffers | under 8% of cell area | 1.41% (2,613) | release 4, own cell check | met |
+| Port-register skew | 47.2 ps from the mean | 21.5 ps at SS | sign-off, release 4 | met |
+| Clock slew | 60 ps at TT | no pin over (worst 36.7 ps) | sign-off, release 4 | met |
+| Clock skew, own script | project budget 47.2 ps, insertion 377.2 ps | 68.9 ps skew, 406.9 ps insertion at SS; 52.2 ps skew at FF | `check_clock_tree.py`, release 4 | open |
+| Static IR drop | at most 3% per rail, at the 18 feed points of each net | 2.08% VDD, 2.41% VSS (tag array 0) | sign-off, release 4 | met |
+| Block's own drop goal | at most 2.5% | 2.41% | sign-off goals, release 4 | met |
+| Starting utilization | 48% | 48.96% | release 4 | met |
+| Die area (frozen outline) | 41,260 to 41,275 um2 | 41,268 um2 | sign-off goals, release 4 | met |
+| Core aspect ratio (frozen outline) | 4.95 to 5.05 | 4.998 | sign-off goals, release 4 | met |
+| Macro orientation | R0, R180, MX or MY | R0 and MY | release 4 | met |
+| Cell count | about 50,000 (estimate); synthesis at most 1.5 x 100,000 | 92,972 synthesized, 92,978 standard cells final (own cell check) | release 4 | over the estimate, size check passed |
+| Global route | no overflow | 0 (821 mm of wire) | release 4 | met |
+| Detailed route | no violation | 0 after seven passes (36 min on 14 threads); ECO route 0 after four | release 4 | met |
+| DRC | no class beyond a stock block's | passed | sign-off, release 4 | met |
+| LVS | clean | passed | sign-off, release 4 | met |
+| Routing check | no router rule broken | passed | sign-off, release 4 | met |
+| Equivalence | final netlist equals RTL | passed | sign-off, release 4 | met |
+| Crossings | every crossing listed | passed after the reset entries named both modes | sign-off rerun, release 4 | met |
+| RTL comparison | final netlist's next states equal the RTL's | outputs and macro inputs equal; 1,003 of 14,514 registers differ (962 unmatched, 41 different), with 180 RTL registers that synthesis merged with copies left without a partner (`runs/rtl_compare.rst`) | sign-off, release 4 | open |
+| Gate-level runs | every run passes | 12 of 12 on the synthesized and 12 of 12 on the final netlist | sign-off, release 4 | met |
+| Scan shift | every chain shifts | 8 chains (14,445 flops) shift from scan_in to scan_out | `check_scan.py`, release 4 | met |
+| Testbench | every run passes, under 40 s | 12 of 12; 22.1 s in the sign-off run | sign-off, release 4 | met |
+| Coverage | 90% lines and branches | 100.0% lines, 99.7% branches | sign-off, release 4 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20; survivors 12, 29, 91, 104 listed | sign-off, release 4 | met, survivors listed |
+| Power at TT | estimate | 57.7 mW on the workload | sign-off, release 4 | reported |
 
 The design is one flat level, so the flat-timing item of the sign-off run is
 the level's own timing.
@@ -72,7 +78,10 @@ The RTL is frozen at commit 75f94ab. The changes after the freeze name
 their failing report in the commit: commit a7e7508 drives `m_axi_arlen[1:0]`
 as constants, keeps lane 1's valid flops as an intentional duplicate and
 reads `u_coord`'s base registers in place of copies, for the RTL comparison
-(`runs/rtl_compare.rst`). The frozen outline, derived from the first
+(`runs/rtl_compare.rst`). Commits 737b7d4 and 68798e1 clear the last job's
+counts and flags only when the next job starts, for the `core_reset` bench
+case in which REFUSED and WINDOW read 0 after a reported end
+(`runs/reset_after_end.rst`). The frozen outline, derived from the first
 synthesis in Physical Design section 2, is:
 
 | Item | Size |
@@ -83,9 +92,10 @@ synthesis in Physical Design section 2, is:
 
 ## Status
 
-Nothing is signed off. The last full run is release 3 (commit 54dd3e4),
+Nothing is signed off. The last full run is release 4 (commit 6796821),
 whose figures fill the table above; commits after it change records,
-documents and `signoff/pending` only.
+documents, `signoff/pending` and the reset entries of the sign-off
+configuration only.
 
 Closed: the specification and interface, the review table with three
 reviews, the two Murphi models, the bit-exact reference model, the whole RTL
@@ -93,31 +103,34 @@ at two lanes, the self-checking testbench with twelve runs, coverage and
 mutants in CI, the constraints of both modes and of the flow, the
 upright-bank floorplan, scan stitching and the scan order by clock leaf,
 the designed clock tree (gate level of clock gate copies and buffers under
-a TritonCTS top tree), the strengthened grid, three uninterrupted
+a TritonCTS top tree), the strengthened grid, four uninterrupted
 `make signoff` runs from clean clones with detailed routes free of
-violations, GDS, sign-off of both modes at SS, TT and FF, the own checks
-but the clock script, and the hand-off views read back by
-`make views-check`. Since release 2 these items closed at sign-off: slew
-and capacitance, clock slew, the static drop at the plan's feed points and
-the block's 2.5% drop goal, with hold buffers down from 11,605 to 2,453.
+violations, the timing ECO as the last stage of `make signoff`, GDS,
+sign-off of both modes at SS, TT and FF, the own checks but the clock
+script, and the hand-off views read back by `make views-check`. Release 4
+closed setup and hold in the functional mode (+1.9 ps at SS, +2.1 ps at
+FF, after the ECO's 32 hold buffers), the job status across a core reset
+(the `core_reset` case of Verification section 3.2) and the timing of
+`scan_en` in shift, which had run through a 5.3 ns chain of buffers while
+it was untimed (`runs/scan_enable.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup (-18.9 ps, 4 endpoints) and hold (-11.3 ps at FF, 125 endpoints).
-  The timing ECO on release 3's routed database, with sign-off's SPEF,
-  repaired them to +0.9 and +6.0 ps (one cell moved to another Vt, 134
-  hold buffers) and then routed the copy in a session of its own (51 nets
-  on routing-box borders taken up first) to no violation in five passes
-  (`runs/eco_54dd3e4.rst`). On that copy sign-off's slack check passed
-  every setup and hold item (setup +1.0 ps at SS, hold +1.2 ps at FF); its
-  other checks were still running when the session ended. The ECO is not
-  yet a stage of `make signoff`, and its copy is not the one that the
-  figures above describe.
-- The RTL comparison: 999 registers differ, and 182 RTL registers that
+- Hold in the shift mode. In shift both clock ports carry one clock, as the
+  tester drives them in step, and the `pclk` tree reaches its registers
+  171.5 ps on average at SS against 376.6 ps for `clk`. The 395 paths
+  from the APB side's registers into the core's synchronizers and job copy,
+  crossings without a hold check in the functional mode, then miss hold by
+  up to 221.8 ps at SS, and the APB outputs by 144.5 ps against the one
+  clock's mean. A capture that pulses both clocks together would catch
+  those paths wrongly. Balancing the `pclk` tree's insertion to `clk`'s,
+  or a capture that pulses one clock at a time with these paths excepted,
+  would close them; neither is done. `scan_en` itself meets setup and hold.
+- The RTL comparison: 1,003 registers differ, and 180 RTL registers that
   synthesis merged with copies have no partner (`runs/rtl_compare.rst`;
-  variant rc4 with `-nordff` gave 842). How many of the 999 differ only
+  variant rc4 with `-nordff` gave 842 on release 3). How many differ only
   through those registers was not established.
-- The own clock script: skew 103.9 ps and insertion 435.5 ps at SS against
+- The own clock script: skew 68.9 ps and insertion 406.9 ps at SS against
   the project's 47.2 and 377.2 ps. Run ta1 (`runs/clock_ss_54dd3e4.rst`)
   traced the skew to gate level cells that the tree builder hangs one level
   high and to clock gate copies slower than the group buffers, and the
@@ -125,8 +138,8 @@ Open, each in `signoff/pending` with its figure:
 - The record row (`runs/signoff.csv`), written once a run passes every
   check it can.
 
-The bench's runs take about 40 s of CPU on a loaded machine, at their
-budget.
+The starting utilization is 48.96%, 0.04 point inside the floorplan
+check's bound, and an RTL change can move it across (`runs/reset_after_end.rst`).
 
 ## Layout of the repository
 
@@ -164,12 +177,11 @@ placement with its own checks, `scripts/check_floorplan.py` and `signoff run
 placement checks of both modes, the floorplan check and the early run read
 the placed database side by side. The simulation checks run beside the
 flow at a lower priority, the bench ahead of coverage and mutants. A clean
-clone of commit 54dd3e4 took 1,901 s (32 minutes) on 3 cores beside a
-release run (`runs/ci_time.rst`). The flow chain sets that time: synthesis
-takes 10 minutes on one thread and global placement 10 to 12 minutes on
-less than two, and more threads do not shorten either, so CI does not reach
-the 20 minutes it aims at without changing or dropping the placement that
-its checks judge.
+clone of commit 6796821 passed in 1,031 s (17 minutes) on 2 cores at low
+priority beside a release run, and one of commit 68798e1 in 956 s on 3
+cores (`runs/ci_time.rst`), within the 20 minutes that CI aims at. Release 3's
+clone had taken 1,901 s, when synthesis alone took 10 minutes on a loaded
+machine.
 Other targets:
 
 | Target | Work |

@@ -268,8 +268,8 @@ and they must be printed again whenever the M9 straps move.
 
 The constraints are in ``constraints/``. Both modes read ``dwp_common.sdc``
 (uncertainty, drivers, loads, derates), and the functional mode reads
-``dwp_crossings.sdc`` (reset inputs and crossings). Times are in ps and loads in fF. The following table
-gives the modes.
+``dwp_crossings.sdc`` (reset inputs and crossings). Times are in ps and
+loads in fF. The following table gives the modes.
 
 =====  =============  ========  ==============  =======  =========
 Mode   File           clk ps    pclk ps         scan_en  test_mode
@@ -283,7 +283,9 @@ mode puts one clock on both ports. Paths between the two sides are ordinary
 paths there, and only the reset inputs keep a bound. ``scan_en`` is an input
 like the others, so the shift paths, the functional data pins and the clock
 gates' test enables are all timed against its transitions before and after
-each capture.
+each capture. The ``pclk`` tree reaches its registers about 205 ps before
+the ``clk`` tree at SS, so the paths from the APB side into the core miss
+hold in shift, which is open.
 
 The flow builds against ``dwp_flow.sdc``, which is the functional mode
 with ``scan_en`` and ``scan_in`` left free. Neither sign-off mode alone
@@ -296,8 +298,7 @@ of 100 ps from the mean arrival of its chain's clock. ``scan_en`` has a
 minimum of 0 and the shift budget moved into the functional periods: in
 shift the tree has 10,000 - 5,000 ps after the mean arrival, so its maximum
 is 943 - 5,000 = -4,057 ps against ``clk`` and 5,000 ps against ``pclk``.
-Without that bound design repair buffered the net as a chain of about 45
-buffers, 5.3 ns long. ``test_mode`` stays at 0. The placement check reads
+``test_mode`` stays at 0. The placement check reads
 the two mode files.
 
 6.2 Ports

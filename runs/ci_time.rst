@@ -248,8 +248,9 @@ Runs of this record's later commits
 ===================================
 
 Two clean clones of later commits passed ``.ci/run`` beside a release run
-that was in its synthesis and placement stages. The following table gives
-their times.
+that was in its synthesis and placement stages, and a third, of 607fcba,
+on all cores with an empty environment and HOME while two single-thread
+probes ran. The following table gives their times.
 
 =============  =========  ===========  ==========  =================
 Commit         Cores      Synthesis    Global      Whole run
@@ -257,6 +258,7 @@ Commit         Cores      Synthesis    Global      Whole run
 =============  =========  ===========  ==========  =================
 68798e1        3          not kept     not kept    956 s
 6796821        2, nice    352 s        325 s       1,031 s
+607fcba        15         not kept     not kept    1,038 s
 =============  =========  ===========  ==========  =================
 
 Synthesis took 6 minutes and global placement 5.4 minutes, against 10 and

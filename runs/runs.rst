@@ -382,3 +382,21 @@ that the stage was not reached or the figure does not apply.
      - -
      - SIGNOFF OPEN: open rtl, slack, record
      - ``signoff_rerun_6796821.rst``
+   * - Probe: BUFx4 chain before the ``pclk`` tree on release 4's tree database
+     - clock tree, placement parasitics
+     - -
+     - -
+     - shift hold -339.7 at SS without, -71.0 at SS and -127.9 at FF with 12
+     - -
+     - -
+     - not in the flow
+     - ``scan_enable.rst``
+   * - CI of 607fcba, all cores, empty environment
+     - placement, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,038 s
+     - ``ci_time.rst``

@@ -99,3 +99,27 @@ database, read with this SDC and placement parasitics, one
 The worst ``scan_en`` path then had +12.0 ps at SS. The clock tree stage
 of the flow runs the same repair. Sign-off of ``scan_en`` in shift is
 recorded with the release run of 6796821.
+
+Probe: delaying the pclk tree
+=============================
+
+Release 4's shift hold misses come from the two trees' insertion (section
+7 of the Integration Notes). A probe on a copy of release 4's clock tree
+database (``4_1_cts.odb``), with placement parasitics and the shift SDC,
+inserted a chain of BUFx4 buffers between the ``pclk`` port and the root of
+its tree (``clkbuf_0_pclk``) and timed hold again. Nothing of it is in the
+flow. The following table gives the results.
+
+=================  ================  ================  =================
+Buffers in chain   Worst hold, SS    Worst hold, FF    Hold endpoints
+                                                       under 0 at SS
+=================  ================  ================  =================
+0                  -339.7 ps         not kept          not kept
+8                  not kept          -179.1 ps         428
+12                 -71.0 ps          -127.9 ps         242
+=================  ================  ================  =================
+
+Each buffer adds about 22 ps at SS and less at FF, so a delay chain alone
+closes the SS corner first. Closing the shift mode this way would need a
+longer or slower chain and hold repair of the remaining paths against the
+shift relation, which the flow's SDC does not give. Neither was tried.

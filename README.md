@@ -177,9 +177,10 @@ placement with its own checks, `scripts/check_floorplan.py` and `signoff run
 placement checks of both modes, the floorplan check and the early run read
 the placed database side by side. The simulation checks run beside the
 flow at a lower priority, the bench ahead of coverage and mutants. A clean
-clone of commit 6796821 passed in 1,031 s (17 minutes) on 2 cores at low
-priority beside a release run, and one of commit 68798e1 in 956 s on 3
-cores (`runs/ci_time.rst`), within the 20 minutes that CI aims at. Release 3's
+clone of commit 607fcba passed in 1,038 s (17 minutes) on all cores with
+an empty environment, one of 6796821 in 1,031 s on 2 cores at low priority
+beside a release run, and one of 68798e1 in 956 s on 3 cores
+(`runs/ci_time.rst`), within the 20 minutes that CI aims at. Release 3's
 clone had taken 1,901 s, when synthesis alone took 10 minutes on a loaded
 machine.
 Other targets:

@@ -67,6 +67,7 @@ export POST_FLOORPLAN_TCL = $(DWP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export PDN_TCL            = $(DWP_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(DWP_FLOW)/post_pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

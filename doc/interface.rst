@@ -409,6 +409,7 @@ IRQ_ENABLE write and a new event in one cycle    ``irq`` follows both new values
 Read of REFUSED or WINDOW while BUSY             The counts of the job before
 Job register write in the cycle START is taken   Not possible, the write is one APB transfer
 presetn during the start handshake               No job starts, or the started job is aborted
+START while the core ends an abort, then presetn No job starts
 rst_n during the start handshake                 No job starts
 rst_n with ``m_axi_arvalid`` high                The address stays offered until taken, its beats are dropped
 rst_n with bursts outstanding                    Their beats are dropped, no address until they complete

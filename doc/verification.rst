@@ -196,7 +196,7 @@ table. The last column gives the design review findings that a run covers.
      - ``rst_n`` with 16 bursts outstanding and one half returned, the registers during core reset, old beats returned slowly and interleaved after release, START repeated from the first ``pclk`` cycle after release until taken, a new epoch and every pixel checked. Then ``rst_n`` between jobs, and the cases of section 3.2: two resets with a burst held, ``rst_n`` swept over the start handshake, ``rst_n`` with an address waiting for ``arready``, ``rst_n`` just after ``arready`` rises with more bursts queued, ``rst_n`` in mid-row, ``rst_n`` with every way of a set referenced, ``rst_n`` through a job in test mode and ``rst_n`` 10 to 50 cycles after a job's end
      - L1, L2, R3 to R6
    * - ``+test=apb_reset``
-     - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job, and ``presetn`` through a job in test mode
+     - ``presetn`` in mid-job held until the core has drained, an ID read from the first cycle after release, every register cleared and no activity. Then ``presetn`` between jobs with a write in the first cycle after it, and a short ``presetn`` in mid-job and right after START, each followed by a checked job, a START written while the core is held in an abort by a row waiting for ``out_ready`` and withdrawn by a second ``presetn`` (no address and no row after the core is idle, with the job registers written again), and ``presetn`` through a job in test mode
      - L2
    * - ``+test=apb``
      - Address bits 1:0 ignored, read-back masks, byte strobes, every error response of Interface section 3.2, the limits of section 3.3, START without its strobe, START with ABORT, ABORT while idle, job registers frozen while BUSY, ABORT with a row held by the stream, W1C and the enable mask
@@ -868,6 +868,19 @@ held at zero was built by hand with Verilator and run with ``cache`` for
 each way-3 line. With the first every-set job alone, 59 of the 64 lines
 failed the run and lines 31, 107, 179, 215 and 251 passed. With both jobs
 all 64 failed, those five with wrong data in the second job.
+
+The ``apb_reset`` case of a START withdrawn by ``presetn`` was written for
+a change of ``dwp_apb_regs`` in which ``presetn`` no longer clears the start
+request. In every other case the core takes a START within a few ``clk``
+cycles, long before the APB side's reset reaches the request, so the
+request is cleared by the acknowledge either way. Held in its abort, the
+core cannot take it; with the change it then starts the withdrawn job once
+it is idle. A copy of the tree with that one line changed failed the
+``apb_reset`` run 67 ns after the held row was released (``BENCH FAIL AR
+address 0780005ec0 length 15 outside the source plane``), and the present
+RTL passed all twelve runs, both with ``signoff run signoff/dwp.toml --only
+bench`` (``runs/presetn_start.rst``). The mutant run above was not repeated
+with this case.
 
 Survivor 91 stays a survivor. The edge rule of Specification section 2.4
 keeps the steps of an unrefused tile small, so only strong perspective puts

@@ -400,3 +400,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - 1,038 s
      - ``ci_time.rst``
+   * - Bench with the START withdrawn by ``presetn``, present RTL and a one-line change of the start request's reset
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - present RTL 12 of 12 runs; changed RTL fails ``apb_reset``
+     - ``presetn_start.rst``

@@ -828,6 +828,47 @@ task automatic presetn_pulse(int pclk_cycles);
   #1.0 presetn = 1'b1;
 endtask
 
+// A START that the core has not yet taken is withdrawn by presetn (Interface
+// section 4.3: neither reset alone can start a job). The core is held in
+// its abort by a row waiting for out_ready, so it cannot take the START
+// written after the first presetn; a second presetn then comes before the
+// row is taken. The job registers are written again after it, so that a
+// request left standing would start a complete job, seen at the ports as
+// addresses and rows once the core is idle.
+task automatic presetn_withdraws_start();
+  job_t   job;
+  longint limit;
+  read_latency = 60;
+  job = rotated_job(BASE_A, 40, 30, 4, 3, 20.0, 0.9, 8'hB5);
+  run_job(job);
+  while (rows_of_job < 4)
+    @(posedge clk);
+  ready_force_low = 1;
+  limit = clk_cycle + 5000;
+  while (out_valid !== 1'b1) begin
+    @(posedge clk);
+    if (clk_cycle > limit)
+      fail("presetn withdraws START: no row offered with out_ready low");
+  end
+  presetn_pulse(3);
+  job = rotated_job(BASE_B, 30, 20, 2, 2, -20.0, 0.9, 8'hB6);
+  program_job(job);
+  apb_write(REG_CTRL, 32'h1);
+  if (out_valid !== 1'b1)
+    fail("presetn withdraws START: the held row was gone before the second presetn");
+  presetn_pulse(3);
+  program_job(job);
+  note($sformatf("START written and withdrawn by presetn with a row held; %0d rows out", rows_of_job));
+  ready_force_low = 0;
+  wait_clk(40);
+  wait_quiet(300, "presetn withdraws START");
+  expected_rows.delete();
+  job_running = 0;
+  expect_no_activity(3000, "after a START withdrawn by presetn");
+  apb_expect(REG_STATUS, 0);
+  apb_expect(REG_IRQ_STATUS, 0);
+endtask
+
 task automatic run_apb_reset();
   job_t        job;
   logic [31:0] value;
@@ -908,6 +949,7 @@ task automatic run_apb_reset();
   expected_rows.delete();
   job_running = 0;
   expect_no_activity(1000, "after presetn following START");
+  presetn_withdraws_start();
 
   // test_mode high keeps the APB side out of reset: with presetn low the
   // registers hold, transfers complete and a job runs to its interrupt

@@ -86,6 +86,8 @@ early: $(PLACED)
 ECO_RESULTS := $(RESULTS)-eco
 FINAL       := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/dwp
+FLOW_HOME   ?= /opt/orfs/flow
+MACRO_LEFS  := $(foreach macro,fakeram_256x128 fakeram7_64x28,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Every check runs, and the target fails if any of them failed. The scan and
 # clock checks read the final netlist and parasitics that signoff writes.
@@ -98,6 +100,7 @@ own-checks:
 	  --spef slow=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --spef fast=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	$(PYTHON) scripts/check_scan.py $(SIGNOFF_OUT)/layout/final.v || status=1; \
+	$(PYTHON) scripts/check_gds_rules.py $(ECO_RESULTS)/6_final.gds $(MACRO_LEFS) || status=1; \
 	[ $$status -eq 0 ] && echo "PASS: own checks" || echo "FAIL: own checks"; \
 	exit $$status
 

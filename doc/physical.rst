@@ -202,6 +202,18 @@ wide-metal spacing of 1.0 um, and 1.7 um is the widest strap that keeps
 that spacing at a 5.4 um pitch. Neither layer may be wider than 2.0 um
 (the technology LEF's MAXWIDTH on M8, rule M9.W.5 of the DRC deck).
 
+Where a tag array's M7 straps end only a few nanometres into a core M8
+strap, the grid generator still places a V7 array in the overlap, built
+with an M8 box narrower than the 32 nm cut, and the cuts stick out of the
+M8 strap (rule V7.AUX.1). ``flow/post_pdn.tcl`` runs after the grid is
+built: it finds every via definition whose cuts are not inside its own
+metal on both layers, removes the grid's vias of those definitions, names
+each in the floorplan log and stops the stage if any is left. On the
+present floorplan it removes three arrays at y = 76.2 um, between x = 173
+and 184 um, where the tag grid's M7 straps overlap the M8 strap by 23 nm;
+each of those straps keeps its full V7 array to the M8 strap at y = 70.8
+um.
+
 5.1 Static drop
 ---------------
 
@@ -541,6 +553,21 @@ The placement check fails on an SDC object that matches nothing, any
 a path between the clocks without a bound, a macro that is not fixed, lies
 outside the core, is off the manufacturing grid or overlaps another, and a
 supply pin or grid that is not connected.
+
+``scripts/check_gds_rules.py`` reads every shape of the final GDS. It
+holds each V1 to V8 cut inside the metal below and above it, the macros'
+pins from their abstracts counted as metal (the macros have no layout in
+the GDS), and on M2 and M3 it measures each gap between facing edges of
+which at least one is 36 nm long or less, against 25 nm when the other
+edge is longer, 27 nm when both are 24 to 36 nm long and 31 nm otherwise.
+It stands in for two things that sign-off's DRC leaves out: sign-off runs
+the kit's deck on a draw of 10 um windows, on a die of this size a fifth
+of them, and the deck's four length-conditioned M2 and M3 spacing rules
+each set aside a gap between a short and a long edge, so that no rule
+reports it. ``tests/cases/gds_rules/make_gds_case.py`` writes a small GDS
+with a V7 array 9 nm out of its M8 strap and an M2 line end 20 nm from a
+wider shape; the check fails on both, and the deck, run on that GDS,
+reports the V7 cuts and no M2 gap.
 
 ``scripts/check_floorplan.py`` holds the placed database and the settings to
 the starting utilization (48% within a point), the 5:1 aspect, the keep-outs

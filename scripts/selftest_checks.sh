@@ -108,6 +108,21 @@ expect_failure layout_missing "cannot read" \
   python3 scripts/check_layout.py "$build/no_such_design.odb"
 
 # ----------------------------------------------------------------------------
+# Whole-die GDS check: a V7 array out of its M8 strap and an M2 line end
+# 20 nm from a wider shape, and no GDS
+# ----------------------------------------------------------------------------
+if python3 tests/cases/gds_rules/make_gds_case.py "$build/gds_faults.gds" > "$build/gds_case.log" 2>&1; then
+  expect_failure gds_faults "FAIL V7.AUX.1: 7 V7 cut parts outside M8, first at (3.108, 6.205)" \
+    python3 scripts/check_gds_rules.py "$build/gds_faults.gds" --die 20,10
+  expect_also gds_faults "FAIL M2 short-edge gap: 1 gaps under the kit's spacing: 20.0 nm at (10.510, 5.000)"
+else
+  echo "FAIL gds_faults: the case could not be built (see $build/gds_case.log)"
+  failures=$((failures + 1))
+fi
+expect_failure gds_missing "cannot read" \
+  python3 scripts/check_gds_rules.py "$build/no_such_layout.gds" --die 20,10
+
+# ----------------------------------------------------------------------------
 # Clock tree check: no tree, and one register behind a delay line
 # ----------------------------------------------------------------------------
 for stage in place delayed; do

@@ -108,6 +108,10 @@ def main():
             index = layout.find_layer(LAYERS[name], datatype)
             if index is not None:
                 found.insert(top.begin_shapes_rec(index))
+        # The GDS gives shapes net properties, and shapes of different
+        # properties are not merged: without them one wire would read as
+        # several shapes touching at 0 nm.
+        found.remove_properties()
         return found
 
     # Macro pins, placed as the GDS places the empty macro cells
@@ -163,7 +167,12 @@ def main():
         narrow = []
         smallest = None
         measured = 0
+        seen = set()
         for pair in pairs.each():
+            key = tuple(sorted((str(pair.first), str(pair.second))))
+            if key in seen:
+                continue  # a pair may be reported from each side
+            seen.add(key)
             lengths = sorted(edge.length() / nm for edge in (pair.first, pair.second))
             if lengths[0] > SHORT_NM + 0.01:
                 continue  # both edges long: the deck's own 18 nm rule

@@ -114,7 +114,26 @@ FF, after the ECO's 32 hold buffers), the job status across a core reset
 `scan_en` in shift, which had run through a 5.3 ns chain of buffers while
 it was untimed (`runs/scan_enable.rst`).
 
+After release 4, commit 622521b removes the grid's V7 arrays whose cuts
+stuck out of an M8 strap (rule V7.AUX.1, three places at y = 76.2 um that
+sign-off's DRC, which reads a draw of 10 um windows, a fifth of this die,
+did not reach), and `scripts/check_gds_rules.py` now reads the whole GDS in
+`make own-checks`: every V1 to V8 cut inside its metal, and M2 and M3 gaps
+at short edges, which the kit's deck does not report. It stands in for
+those two parts of the DRC, which sign-off's command cannot cover on this
+die; the check is not part of sign-off. The bench's `apb_reset` run gained
+a START withdrawn by `presetn` while the core ends an abort
+(`runs/presetn_start.rst`). A `make signoff` from a clean clone of 622521b
+reached the routed GDS (`runs/gds_rules_622521b.rst`): all cuts pass, and
+its timing ECO was killed for want of memory and restarted, so the table
+above still gives release 4.
+
 Open, each in `signoff/pending` with its figure:
+
+- M3 gaps at short edges: 3,283 reported gaps of 21.0 nm between the 34 nm
+  M3 pads of the grid's M2 to M5 via stacks and signal wires on the next
+  track, where the kit needs 25 nm (`gds_rules`; pairs seen from both
+  sides are counted twice by the check).
 
 - Hold in the shift mode. In shift both clock ports carry one clock, as the
   tester drives them in step, and the `pclk` tree reaches its registers
@@ -193,7 +212,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make final` | Flow stages, each saving its database under `build/flow` |
 | `make views` | Hand-off views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) in `build/views` |
 | `make views-check` | The views read back as a parent reads them, against sign-off's folder (`scripts/check_views.py`) |
-| `make own-checks` | Reset, cell-mix, layout, clock-tree and scan-shift scripts on the final build |
+| `make own-checks` | Reset, cell-mix, layout, clock-tree, scan-shift and whole-die GDS scripts on the final build |
 | `make selftest` | Each own check on its bad input |
 | `make eco` | Timing ECO on a copy of the routed database (`build/flow/results/asap7/dwp/base-eco`) |
 | `make signoff` | Rebuild to GDS with the timing ECO, the full sign-off run of the ECO copy and the own checks |

@@ -259,6 +259,7 @@ Commit         Cores      Synthesis    Global      Whole run
 68798e1        3          not kept     not kept    956 s
 6796821        2, nice    352 s        325 s       1,031 s
 607fcba        15         not kept     not kept    1,038 s
+5ece92f        2, nice    not kept     not kept    1,869 s
 =============  =========  ===========  ==========  =================
 
 Synthesis took 6 minutes and global placement 5.4 minutes, against 10 and
@@ -266,3 +267,11 @@ Synthesis took 6 minutes and global placement 5.4 minutes, against 10 and
 shared the machine with a release run, and the cause of the difference was
 not established. CI is now within the 20
 minutes it aims at on 2 or 3 cores. No run on an idle machine was made.
+
+The clone of 5ece92f ran with ``env -i PATH=/usr/local/bin:/usr/bin:/bin
+HOME=`` on CPUs 13 and 14 at ``nice -n 10``, beside a release run's
+detailed route and timing ECO on 14 threads, and passed in 1,869 s. With
+the system Python first on that PATH, the clone of 40fa6bd had stopped at
+once: pip refused to install pytest into an externally managed environment.
+``.ci/run`` now installs the distribution's ``python3-pytest`` in that
+case. The mutant check took 1,692 s of the run on the two CPUs.

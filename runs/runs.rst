@@ -409,3 +409,12 @@ that the stage was not reached or the figure does not apply.
      - -
      - present RTL 12 of 12 runs; changed RTL fails ``apb_reset``
      - ``presetn_start.rst``
+   * - Release 5, make signoff of 622521b (grid vias), ECO restarted after a kill
+     - sign-off of the ECO copy
+     - +1.9 (func); +836.1 (shift)
+     - 0 (func)
+     - +2.1 at FF (func); -221.8 at SS (shift)
+     - 0
+     - DRC, LVS passed; own GDS check: all cuts pass, 3,292 M3 short-edge gaps reported
+     - SIGNOFF OPEN: open rtl, slack, record
+     - ``release_622521b.rst``, ``gds_rules_622521b.rst``

@@ -54,3 +54,11 @@ FF). ``scripts/check_gds_rules.py`` of commit 820e490, run by hand on the
 ECO copy's GDS, passed every V1 to V8 cut (204,603 V7 cuts inside M7 and
 M8) and M2, and failed on M3 with 3,292 reported gaps of 21.0 nm at short
 edges, the same cause as in ``gds_rules_622521b.rst``.
+
+DRC at the reported place
+=========================
+
+``signoff run signoff/dwp.toml -D variant=base-eco --only drc --seed 6
+--out build/signoff/drc_seed6`` on the ECO copy passed (3 of 3 items, 278 s;
+the deck ran on 90 of the die's 450 windows, the draw of seed 6, which
+covers the first V7 place of the issue).

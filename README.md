@@ -123,10 +123,13 @@ at short edges, which the kit's deck does not report. It stands in for
 those two parts of the DRC, which sign-off's command cannot cover on this
 die; the check is not part of sign-off. The bench's `apb_reset` run gained
 a START withdrawn by `presetn` while the core ends an abort
-(`runs/presetn_start.rst`). A `make signoff` from a clean clone of 622521b
-reached the routed GDS (`runs/gds_rules_622521b.rst`): all cuts pass, and
-its timing ECO was killed for want of memory and restarted, so the table
-above still gives release 4.
+(`runs/presetn_start.rst`). A `make signoff` from a clean clone of 622521b, whose
+timing ECO was killed for want of memory and restarted from the routed
+database (`runs/release_622521b.rst`), gave SIGNOFF OPEN with 25 checks
+passed and rtl, slack and record open, and every slack figure of the table
+above unchanged; DRC passed, also with `--only drc --seed 6`, and the
+whole-die check passed every cut. The table's other figures are release
+4's.
 
 Open, each in `signoff/pending` with its figure:
 
